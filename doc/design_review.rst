@@ -1,0 +1,197 @@
+=========================
+GEMV Engine Design Review
+=========================
+
+1 Review
+========
+
+The plan was reviewed before design work began, by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets and reported only the faults that they
+could show, each with its failing case. A second review later worked six more
+cases through the plan (C1 to C6). Every finding has a fix, and the design in
+*GEMV Engine Specification* includes them all.
+
+2 Findings
+==========
+
+The table lists each finding, its fix and the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 32 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - When the reader pauses, the writer can get two tiles ahead and reach the
+       pair being read. About 8 accepted beats are in flight, the partition
+       held only 2, and an accepted beat cannot be held. Beats were therefore
+       lost, or the lane slowed to a fifth.
+     - high
+     - Credits count the free beats of the 64-slot ring (512) and return with
+       each tile read, so an accepted beat always has a slot and the ring is
+       the only buffer. The pair arbitration was reworked later under C4.
+     - stalls, and the beat-to-bank latency assertion
+   * - R2
+     - With back-to-back strips a partition kept its accumulators until the
+       merge reached it, up to 128 cycles after the strip end for partition 3.
+       At 25% density this gave 8.5 cycles a tile.
+     - high
+     - A result register set of 64 x 28 bits per partition is loaded in one
+       cycle at the strip end. A fresh flag per accumulator makes the next
+       strip's first update write.
+     - workload, sparse, stalls
+   * - R3
+     - The last strip of a token is dense for partitions 0 and 1 and sparse for
+       2 and 3, so walkers 2 and 3 reach the next token about 7,700 cycles
+       early. One shared buffer swap gave them the wrong x or let the loader
+       overwrite a buffer in use, and the index halves had the same fault.
+     - high
+     - Each walker tracks its own vector buffer and index half. A buffer or
+       half is ready when filled and free when the last walker leaves it. The
+       loader and the bus write only free ones, and a write to a busy half gets
+       ERROR.
+     - sparse, lanes, index_busy
+   * - R4
+     - With padded lanes, a partition with 512 live tiles beside one with 128
+       needed 3,072 zero lane halves stored in HBM and streamed.
+     - high
+     - Each lane is packed on its own, and an empty lane half is marked by
+       ``tkeep``. Framing follows the index.
+     - lanes
+   * - R5
+     - A partition whose index words are all zero sent no last flag, and the
+       merge waited forever. An early last live column and stale masks beyond a
+       short vector failed the same way.
+     - high
+     - After the last configured column every walker sends an end descriptor,
+       with an empty mask if needed. Masks beyond that column are ignored, and
+       a partition without tiles returns 64 zero rows.
+     - lanes, short_vector
+   * - R6
+     - A core reset during a pending AHB-Lite access left the bus waiting, and
+       a stale request could run after the release. A short fabric reset with
+       the acknowledge high completed the next access without performing it.
+     - high
+     - Each side receives a synchronized copy of the other reset. A pending
+       access ends with ERROR at core reset, and no request starts before the
+       acknowledge has been seen low.
+     - core_reset, fabric_reset
+   * - R7
+     - A core reset just before an edge with ``tready`` still high took a beat
+       during reset. The sender then resumed mid-strip, and the weights paired
+       with the wrong descriptors.
+     - high
+     - No core port accepts a transfer in reset. A core reset aborts the work
+       and every stream restarts at a strip boundary, with the peers' actions
+       for a cut strip specified.
+     - core_reset
+   * - R8
+     - A BIST start with tiles in the rings ran March C- over live data and
+       competed for the bank pins.
+     - medium
+     - BIST starts only while the engine is idle, and otherwise gets ERROR. The
+       streams hold ``tready`` low while it runs, and the ring pointers and
+       index flags are cleared at its end.
+     - bist
+   * - R9
+     - Loading 128 index words through a handshake of about 16 ns each took 2.1
+       us, longer than a strip's compute below about 23% density.
+     - medium
+     - Index writes are posted through an asynchronous FIFO with Gray-coded
+       pointers at one word per fabric cycle, about 206 ns a strip.
+     - sparse
+   * - R10
+     - The first split of the IR budget gave the top too little. At about 1.9
+       W/mm2 (1.25 times the peak load) the top dropped about 3.2% with one
+       feed point per bump and 1.5% with points under each pad, while a
+       partition needs about 0.25%.
+     - medium
+     - The split is 2.5% for the top and 0.5% for a partition, which is 2.0%
+       and 0.4% at the simulated load. Bumps feed at the points under their
+       pads, and M8 and M9 are dense over the partitions.
+     - IR sign-off at both levels, functional and shift loads
+   * - C1
+     - Partition 0 has 1 live tile per strip and partition 1 has 1,024 on the
+       same port. Lane 0 filled its ring with tiles of strips it could not
+       start yet. The shared ``tready`` then stayed low, and partition 1 never
+       got the rest of strip 0.
+     - high
+     - Both lanes of a port start each strip on the same beat. The shorter lane
+       is filled with empty halves, and ``tlast`` marks the strip's last beat.
+     - lanes
+   * - C2
+     - One vector serves four strips, and the next token's vector becomes ready
+       during strip 0. Nothing said when a walker leaves its buffer, so strip 1
+       could use the next token's x without any error.
+     - high
+     - The commit carries a bit for the last strip of the vector, and a walker
+       keeps its buffer until it finishes such a strip.
+     - short_vector
+   * - C3
+     - While the walkers kept the index SRAM busy, the last words of an index
+       waited in the FIFO and the commit overtook them through the handshake. A
+       walker then read an old mask and took the wrong number of tiles, and
+       every later strip was wrong.
+     - high
+     - The commit travels through the same FIFO behind the words, and the half
+       becomes ready when it leaves. Writes to the half are refused from the
+       commit on.
+     - index_busy
+   * - C4
+     - With the weights loaded before x the rings were full, and each freed
+       slot was rewritten while the next tile of the same pair waited for the
+       write. The rate settled at 24 cycles per two tiles.
+     - high
+     - The bank pairs alternate on every beat and the read has priority. A
+       4-entry write buffer holds a beat that meets the reader, and only a full
+       buffer makes the read wait.
+     - prefetch (``tile_interval`` at most 8.2)
+   * - C5
+     - A fabric reset alone during a 4,096-element strip returned the vector
+       length held in the slave to its reset value. The walkers ended the strip
+       early or missed its end, and later strips took the leftover tiles.
+     - high
+     - The length is copied into the core with each commit. A fabric reset
+       alone lets committed strips finish and discards an uncommitted index.
+     - fabric_reset
+   * - C6
+     - ``core_rst_n`` asserted 100 ps before a core edge dropped ``tready`` in
+       mid-cycle through the asynchronous synchronizer output. The HBM
+       controller, still running, could count the beat in some registers and
+       not in others, and ``res_tvalid`` had the same fault.
+     - high
+     - Both edges of each reset are synchronized to its own clock, and that one
+       signal drives the port gating and the logic, so the ports change only at
+       clock edges.
+     - core_reset, and the structure of the reset synchronizer
+
+
+3 Covering Runs
+===============
+
+The testbench runs named above exercise the following cases, and each checks
+the results against the reference model.
+
+================  ==================================================================
+Run               Content
+================  ==================================================================
+workload          four dense strips, with the ``tile_interval`` figure and the
+                  activity for power
+sparse            10% density, token boundaries and back-to-back strips
+lanes             unequal and empty lanes, an empty partition and an empty strip
+short_vector      a vector of 1,000 elements and several strips per vector
+stalls            result back-pressure and descriptor delay
+core_reset        core reset in mid-strip on each port and during an index write,
+                  and an access in the first cycle after it
+fabric_reset      fabric reset with the acknowledge high and in mid-strip, and the
+                  first access after it
+index_busy        index writes and a commit to a busy half, and a commit right
+                  behind its words
+bist              BIST started in mid-strip and when idle
+prefetch          rings filled before x and the index arrive
+================  ==================================================================

@@ -1,0 +1,172 @@
+=============================
+GEMV Engine Integration Notes
+=============================
+
+1 Block
+=======
+
+``gemv_engine`` is the block-sparse INT8 GEMV engine of the decode
+accelerator, placed 16 times on the chip, once for each pair of HBM4 channels.
+Each copy takes weights from the HBM controller on two 512-bit ports, the
+vector on a 128-bit port, and returns 256 rows per strip on a 64-bit port. It is
+controlled over AHB-Lite from the fabric. The ports and registers are specified
+in *GEMV Engine Interface*, and the design in *GEMV Engine Specification*.
+
+2 Clocks and Resets
+===================
+
+The chip provides the clocks and resets below.
+
+==================  ============  ============================================================
+Signal              Frequency     Requirement
+==================  ============  ============================================================
+``core_clk``        900 MHz       1.111 ns
+``fabric_clk``      625 MHz       1.6 ns, asynchronous to ``core_clk``
+``test_clk0`` to 3  100 MHz       10 ns, 50% duty, rising edges at 0, 2.5, 5 and 7.5 ns
+``core_rst_n``                    active low, asynchronous, at least 12.8 ns
+``fabric_rst_n``                  active low, asynchronous, at least 12.8 ns (HRESETn)
+==================  ============  ============================================================
+
+The minimum reset pulse is 8 fabric cycles (12.8 ns) on either reset, with both
+clocks running. A reset may be asserted at any time and alone. The engine
+synchronizes both edges of each reset, so its ports change only at clock edges.
+At power-up both resets are asserted. The engine holds its resets inactive
+while ``test_mode`` is 1, and the tester need not drive them.
+
+A core reset alone cuts the strips in flight. The HBM controller, the vector
+source and the result receiver must then act as *GEMV Engine Interface*,
+section 10, states. A fabric reset alone leaves the committed strips running.
+
+3 Port Timing
+=============
+
+Every functional top port is registered inside the engine next to its pin. The
+budgets below are the external share of the cycle, and the rest, less 35 ps of
+setup uncertainty, belongs to the engine. Hold is checked with zero external
+delay and 8 ps of uncertainty.
+
+====================  ============  ===========  ============  ===============
+Ports                 Clock         Input delay  Output delay  Engine's share
+====================  ============  ===========  ============  ===============
+``w0_``, ``w1_``      core_clk      600 ps       600 ps        476 ps
+``vec_``, ``res_``    core_clk      450 ps       450 ps        626 ps
+``ahb_``              fabric_clk    700 ps       700 ps        865 ps
+====================  ============  ===========  ============  ===============
+
+The budgets assume a BUFx4_ASAP7_75t_R driving each input and 4 fF on each
+output. The test pins are timed against the test clocks in shift and capture.
+
+4 Driver Sequences
+==================
+
+4.1 After reset
+---------------
+
+After a core reset the driver reads ``STATUS`` until it answers OKAY. The walkers
+then take half 0 first, and the first vector goes into buffer 0. A memory test
+may follow while ``STATUS.idle`` is 1:
+
+#. Write 1 to ``BIST_CTRL``.
+#. Read ``BIST_STATUS`` until bit 31 is set, about 2,560 core cycles later.
+#. Check the 19 fail bits.
+
+BIST overwrites the index and vector memories, which must be loaded after it.
+
+4.2 Strip
+---------
+
+A strip is run as follows, on the half that ``STATUS.next_half`` names after
+reset and on alternate halves after that:
+
+#. Read ``HALF_STATE`` until the bit of the half is 1.
+#. Write the strip's 128 index words to ``INDEX0`` or ``INDEX1``. Bursts are
+   allowed.
+#. Write ``COMMIT`` with the vector length, the half, and bit 16 set if this is
+   the last strip of the vector.
+#. Send the live tiles of the strip on ``w0_`` and ``w1_``, both lanes of a port
+   aligned, with ``tlast`` on the strip's last beat of each port.
+#. Take 128 result beats from ``res_``, with ``res_tlast`` on the last.
+
+The weights may be sent before steps 1 to 3, because each ring holds 64 tiles.
+The next strip's index can be written into the other half during this strip. It
+takes 129 fabric cycles (206 ns). At the full bus rate it is therefore ready
+before any strip of more than 2.3% density ends. The two weight ports must be
+served independently of each other.
+
+4.3 Token
+---------
+
+A token is run as follows:
+
+#. Send the vector on ``vec_`` with ``vec_tlast`` on its last beat. It needs at
+   least ceil(L/16) beats for the longest L of its strips.
+#. Run each strip of the matrix as in section 4.2, with bit 16 of ``COMMIT``
+   set only on the last strip.
+
+The next token's vector can be sent while the strips of this token run. It
+waits, with ``vec_tready`` 0, until a buffer is free.
+
+5 Power
+=======
+
+The supply nets are VDD and VSS. The block takes them from VDD and VSS bumps on
+a 50 um pitch through its M8 and M9 mesh. Each bump has a pad of 16 x 16 um,
+and it feeds the M9 straps of its net at the points under the pad. The IR runs
+place the bumps on a 50 um grid from the die's lower-left corner, VDD and VSS
+alternating in a checkerboard. The chip's bump map must give each net at least
+that density over the block.
+
+Static IR is at most 3% of the supply per rail at 1.25 times the load. It is
+shared as 2.5% from bump to partition pin and 0.5% inside a partition, which is
+2.0% and 0.4% at the simulated load. The block is analyzed at the peak
+functional load (a dense strip with both weight ports busy every cycle) and at
+the shift load (every scan flop toggling each cycle, macros idle).
+
+The keep-out for the chip's droop and process monitor is 30 x 30 um, in the
+south strip between the weight pins and the partitions. It holds no cells and
+no wiring on M1 to M6. The top's M7 and the M8 and M9 mesh pass over it.
+
+6 Test
+======
+
+The engine has full scan in three modes.
+
+==========  =============  ===========
+Mode        ``test_mode``  ``scan_en``
+==========  =============  ===========
+func        0              0
+shift       1              1
+capture     1              0
+==========  =============  ===========
+
+The tester drives four test clocks, one per shift phase, so that a quarter of
+the flops switch at a time.
+
+=============  ===========  ======================================
+Clock          Rising edge  Clocks in test mode
+=============  ===========  ======================================
+``test_clk0``  0 ns         top core and fabric logic, partition 0
+``test_clk1``  2.5 ns       partition 1
+``test_clk2``  5 ns         partition 2
+``test_clk3``  7.5 ns       partition 3
+=============  ===========  ======================================
+
+There are 16 chains. Chain i runs from ``scan_in[i]`` through top segment i and
+chain i of partitions 0, 1, 2 and 3 to ``scan_out[i]``. A lockup latch in the
+top, clocked by the launching segment, sits at each of the four joins. The
+``scan_in`` pins are captured at the rising edge of ``test_clk0``, and the
+``scan_out`` pins change after the rising edge of ``test_clk3``. The macros are
+idle in test modes and are tested by the memory BIST in mode func.
+
+7 Hand-off
+==========
+
+The hand-off holds the following, all built by the Makefile from a checkout:
+
+* the partition abstract, as LEF and Liberty at the slow and fast corners,
+* the top's GDS, LEF, Liberty, netlist and SPEF,
+* constraints for the modes func, shift and capture at both levels,
+* the chain definitions, with the segments, lockup latches and phase of each
+  chain,
+* the IR results of both levels for the functional and the shift load,
+* the sign-off verdict of each level, with any item still open.

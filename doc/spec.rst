@@ -1,0 +1,585 @@
+=========================
+GEMV Engine Specification
+=========================
+
+1 Design
+========
+
+The engine computes y = Wx for one strip of 256 rows of an INT8 weight matrix
+W and an INT8 vector x of up to 4,096 elements. It is built in ASAP7 for a
+900 MHz core clock and is placed 16 times on the chip, once for each pair of
+HBM4 channels.
+
+W is cut into tiles of 16 x 16 weights. A strip therefore has 16 block rows and
+up to 256 columns of tiles. The 16 rows of weights inside one tile are called
+its tile rows. A block index holds one bit per tile, and only the live tiles
+are streamed in, packed, on two 512-bit weight ports. Zero tiles cost neither
+bandwidth nor cycles. For a vector of length L the engine returns each row of
+the strip as a 28-bit two's complement value, sign-extended to 32 bits at the
+ports.
+
+::
+
+    y[n] = sum over k < L of W[n][k] * x[k]        n = 0 ... 255
+
+The design has two levels. The top, ``gemv_engine``, holds the ports, the
+vector and index memories, the index walkers, the weight distribution, the
+result merge, the AHB-Lite register file and the test logic. It contains four
+instances (``u_part0`` to ``u_part3``) of one hardened partition,
+``gemv_part``. Partition p owns output rows 64p to 64p+63, which are block rows
+4p to 4p+3. The top instantiates the partition without parameter overrides.
+
+The sizing parameter ``DOT_ROWS`` is the number of 16-wide dot-product rows in
+a partition, and it moves the size of the design most. At its planned value of
+2 a partition retires one live tile every 8 cycles. A value of 1 is accepted
+at half throughput. The package ``gemv_pkg`` holds the constants below.
+
+===============  =====  ==========================================================
+Constant         Value  Meaning
+===============  =====  ==========================================================
+``DOT_ROWS``     2      dot-product rows per partition (1 accepted)
+``PARTS``        4      partitions
+``RING_SLOTS``   64     tile slots in a partition's weight ring
+``DESC_DEPTH``   4      entries of a partition's descriptor FIFO
+``RES_DEPTH``    4      entries of the top's result FIFO for each partition
+``SCAN_CHAINS``  16     scan chains at each level
+===============  =====  ==========================================================
+
+2 Data Flow
+===========
+
+The table gives the path of each kind of data through the engine.
+
+===========  ======================  ==============================================  ===========================
+Data         Source                  Path                                            Destination
+===========  ======================  ==============================================  ===========================
+Weights      ``w0_``, ``w1_`` (S)    port register, lane register, top output        weight banks of partition p
+                                     register, partition input register
+Vector x     ``vec_`` (W)            vector loader                                   free vector buffer
+Index        AHB-Lite (N)            posted write FIFO into the core clock           free index half
+Descriptors  walker p                x slice read, two top stages                    descriptor FIFO of p
+Results      partitions              result FIFOs, merge in row order                ``res_`` (W)
+===========  ======================  ==============================================  ===========================
+
+2.1 Weight Stream
+-----------------
+
+Each 512-bit weight beat carries two 256-bit lanes, and each lane feeds one
+partition. The lane map is fixed.
+
+=======  ====  =================  =========
+Port     Lane  Bits of tdata      Partition
+=======  ====  =================  =========
+``w0_``  0     [255:0]            0
+``w0_``  1     [511:256]          1
+``w1_``  0     [255:0]            2
+``w1_``  1     [511:256]          3
+=======  ====  =================  =========
+
+A lane carries the live tiles of its partition in index order, column by column
+and by ascending block row within a column. A tile takes 8 beats, and beat j
+holds tile rows 2j and 2j+1. A lane with no data in a beat is marked empty by
+``tkeep`` and is neither padded nor stored. Both lanes of a port start each
+strip on the same beat, and the shorter lane is filled with empty halves.
+Without this alignment a sparse lane could fill its ring with tiles of strips
+that its walker cannot start yet, and the shared ``tready`` would then starve
+the dense lane. The partition counts its tiles from its descriptors, so the
+framing follows the index. The lane format, ``tkeep``, ``tlast`` and the empty
+strip are given in *GEMV Engine Interface*, section 3.
+
+The ring of a partition is the only buffer on the weight path. Once a beat is
+accepted there is no stall, because the top accepts a beat only when its lane
+holds a credit. Each lane has a credit counter that counts free beats of the
+ring. It starts at 512 (64 slots of 8 beats), drops by one for each present
+lane beat and rises by 8 for each slot that the partition frees. A port's
+``tready`` needs a credit on both of its lanes. Because the credit loop of
+about 8 to 10 cycles is far below 512 beats, credits do not limit the rate
+while the ring drains.
+
+A beat is written to its bank at most 6 core cycles after it is accepted at the
+port, which is the bound on which the HBM controller sizes its credits. The
+path is pipelined as follows.
+
+=====  =========================  ================================================
+Edge   Register                   Location
+=====  =========================  ================================================
+0      port register              south strip, at the ``w0_`` or ``w1_`` pins
+1      lane register              south strip, beside the keep-out
+2      top output register        at the partition's south edge
+3      partition input register   partition, at the ``wt_`` pins
+4      bank pin register          partition, at the bank pins (write buffer bypass)
+5      bank write                 the macro samples its registered pins
+6      bank write, delayed        after one cycle in the write buffer
+=====  =========================  ================================================
+
+A beat that does not meet the reader is written at edge 5. A beat that meets
+the reader on its pair while the reader streams waits one cycle and is written
+at edge 6 (section 2.2.2). For partitions 1 and 3 the step from the lane
+register to the top output register runs about 140 um north on M7, which fits
+one cycle with repeaters (estimate).
+
+2.2 Partition
+-------------
+
+2.2.1 Ring and bank layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has four 256x128 weight banks run as a ring of 64 tile slots of
+8 beats. Banks 0 and 1 form pair A, and banks 2 and 3 form pair B. Beat j
+(0 to 7) of slot k is stored in pair (j mod 2) at address 4k + (j div 2), with
+tile row 2j in the first bank of the pair and tile row 2j+1 in the second. A
+tile therefore lands in the banks as follows.
+
+======  ====  ===================  ===========
+Bank    Pair  Tile rows            Beats
+======  ====  ===================  ===========
+0       A     0, 4, 8, 12          0, 2, 4, 6
+1       A     1, 5, 9, 13          0, 2, 4, 6
+2       B     2, 6, 10, 14         1, 3, 5, 7
+3       B     3, 7, 11, 15         1, 3, 5, 7
+======  ====  ===================  ===========
+
+The four banks hold 16 KiB, which is 64 tiles of 256 bytes. The write and read
+pointers count beats and slots modulo 64 slots.
+
+2.2.2 Arbitration
+~~~~~~~~~~~~~~~~~
+
+Each cycle the reader (the dot-product rows) and the writer use disjoint pairs.
+The reader has priority. Writes pass through a write buffer of 4 entries, which
+is bypassed when it is empty and the pair is free. When the buffer is full the
+write wins and the read waits one cycle. Both sides step to the other pair on
+every beat. While the reader reads every cycle, a write therefore waits at most
+one cycle, and after one such wait the two sides stay out of phase. A pause of
+the reader can bring them into phase again, and the write buffer absorbs the
+difference. With ``DOT_ROWS`` at 1 the reader needs a pair only every other
+cycle and takes it in the cycle that the writer leaves free.
+
+The arbiter decides the read in the arbitration cycle and registers the read
+address in the bank pin register. The macros see registered pins only, and the
+50 ps address setup is met from a register next to the macro (estimate). A tile
+is read only after all 8 of its beats are in the banks. After the eighth beat
+of a tile has been read, the partition pulses ``wt_credit`` once.
+
+2.2.3 Sequencer and dot-product rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Descriptors arrive in a FIFO of ``DESC_DEPTH`` entries. For each live bit of a
+descriptor's mask, in ascending order, the sequencer takes the next tile of the
+ring. Tile row i of a tile in block row 4p+r updates local output row 16r+i.
+
+With ``DOT_ROWS`` at 2, row 0 takes tile row 2j and row 1 takes tile row 2j+1,
+one beat a cycle and 8 cycles a tile. With ``DOT_ROWS`` at 1 one row takes both
+rows of a beat over two cycles, 16 cycles a tile. Each row multiplies 16 signed
+weights by the 16 signed elements of the x slice and sums the products in a
+pipeline of about four stages. A product lies between -16,256 and 16,384, so
+the sum of 16 lies within 20 bits.
+
+2.2.4 Accumulators
+~~~~~~~~~~~~~~~~~~
+
+Each partition has 64 signed accumulators of 28 bits, one per output row, each
+with a fresh flag. The first update of a row in a strip writes the row sum,
+sign-extended, instead of adding it. Later updates add modulo 2^28. The same
+row can be updated every 8 cycles when consecutive tiles share a block row. The
+accumulate loop therefore closes in fewer than 8 cycles.
+
+The width follows from the longest vector. Over 4,096 elements the sum lies
+between 4,096 x (-16,256) = -66,584,576 and 4,096 x 16,384 = 2^26. A signed
+27-bit value reaches only 2^26 - 1, so 28 bits are needed, and no vector of the
+specified length wraps.
+
+2.2.5 Strip end and result drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The end descriptor (last set, mask 0) closes the strip. When its turn comes and
+every earlier update has retired, the 64 accumulators are copied into a result
+register set in one cycle and every accumulator is marked fresh. A row that was
+not updated in the strip copies 0. Compute then goes on with the next strip
+while the result set drains to the top in 32 beats of two rows, limited by
+``RES_DEPTH`` credits. If the result set still holds an undrained strip at the
+next strip end, the copy and further tile reads wait. A partition without a live
+tile in a strip returns 64 zero rows.
+
+2.3 Top
+-------
+
+2.3.1 Block index and commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The index SRAM (256x32) has two halves of 128 words, each holding one strip.
+Each word holds the 4-bit masks of 8 columns for one partition. The index is
+written through the AHB-Lite window, and each write is posted through an
+asynchronous FIFO of 8 entries with Gray-coded pointers at one word per fabric
+cycle. The commit of a half travels through the same FIFO behind the words. It
+carries the strip's vector length (1 to 4,096) and a bit that marks the last
+strip of the current vector. The half becomes ready on the core side when the
+commit leaves the FIFO, and the walkers use the length copied from it. From the
+commit on, writes and commits to that half are refused until every walker has
+left it. The halves are used strictly in the order 0, 1, 0, 1 from reset or
+from the end of BIST. A commit to the half that is not next waits until the
+other half has been walked.
+
+A strip's index takes 128 words and a commit, 129 fabric cycles or 206 ns,
+which is 186 core cycles.
+
+2.3.2 Vector buffers
+~~~~~~~~~~~~~~~~~~~~
+
+The vector loader writes x into two 256x128 buffers, used in the order 0, 1, 0.
+It fills the next buffer only when that buffer is free, and ``vec_tlast`` marks
+it ready. Beats beyond 256 are accepted and dropped. A walker keeps its buffer
+until it finishes a strip whose commit carried the last-strip bit, and then
+moves to the other buffer. A buffer is free when all four walkers have left it.
+
+2.3.3 Walkers
+~~~~~~~~~~~~~
+
+Each partition has its own walker, and a sparse partition does not wait for a
+dense one within a strip. A walker starts a strip when its next half is ready
+and its vector buffer is ready. With ncols = ceil(L/16) it reads the masks of
+columns 0 to ncols-1 and ignores the rest. For each column with a non-zero mask
+it reads vector word c, zeroes the elements at or beyond L (which can only lie
+in the last column), and sends the mask and the x slice as a descriptor. After
+the last column it sends the end descriptor, and then leaves the half, and the
+buffer if the strip was the last of its vector. Walkers may therefore be up to
+one strip apart. A descriptor needs a descriptor credit. The path from the x
+slice read to the partition's FIFO has two top pipeline stages.
+
+The walkers reach the index SRAM and the vector buffers through round-robin
+arbiters. Because a descriptor with a live bit holds at least 8 cycles of work,
+the four walkers need at most one vector read every two cycles from a
+single-port buffer, and ``DESC_DEPTH`` of 4 covers a credit loop of up to 32
+cycles.
+
+2.3.4 Result merge
+~~~~~~~~~~~~~~~~~~
+
+Each partition drains into a FIFO of ``RES_DEPTH`` entries at the top, and each
+pop returns a credit. The merge takes partitions 0 to 3 in turn, 32 beats each,
+so a strip leaves on ``res_`` as 128 beats in ascending row order, with
+``res_tlast`` on beat 127.
+
+2.3.5 AHB-Lite slave and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave runs on the fabric clock and holds the control, status and
+BIST registers and the index window. Three structures cross between the fabric
+and core clocks:
+
+* the index FIFO, for index words and commits,
+* a four-phase request and acknowledge handshake, for the other core-side
+  registers, with data held stable while the request is high,
+* the ``in use`` flag of each index half, which the core holds high for at
+  least 4 core cycles (4.4 ns, more than two fabric periods) so that the fabric
+  sees it.
+
+A new request starts only after the acknowledge has been seen low. The register
+map and every response are given in *GEMV Engine Interface*, section 8.
+
+3 Memories and BIST
+===================
+
+All macros are placed behind the wrappers ``sram_256x128`` and
+``sram_256x32``. The engine has 19 macros.
+
+==============  ===============  ===========================  ===============
+Instance        Macro            Count                        Level
+==============  ===============  ===========================  ===============
+weight banks    fakeram_256x128  16 (4 per partition)         ``gemv_part``
+vector buffers  fakeram_256x128  2                            ``gemv_engine``
+block index     fakeram7_256x32  1                            ``gemv_engine``
+==============  ===============  ===========================  ===============
+
+The macros are single-port. fakeram_256x128 measures 16.72 x 84.0 um and
+fakeram7_256x32 8.36 x 42.0 um. Both have their pins on M4 along the left edge
+and obstruct M1 to M4. The kit gives one typical view, with a synchronous read
+of 218 ps and 50 ps of setup and hold. Every timing figure that rests on the
+macros is therefore an estimate. The kit's model of fakeram_256x128 ORs writes
+into the array and fakeram7_256x32 ships as a stub, and the project simulates
+its own models instead. Read data appears after the edge that samples a read
+and holds until the next access. A write leaves the read data unchanged. The
+macros idle in shift and capture, because every macro's ``ce`` is held low
+while ``test_mode`` is 1.
+
+Memory BIST runs March C- on the core clock, in each partition for its four
+banks and in the top for its three macros, all at once. It is started and read
+through AHB-Lite, only while the engine is idle. The elements are the
+following, with all-zero and all-one words as the two backgrounds.
+
+=======  ==========  ================
+Element  Order       Operations
+=======  ==========  ================
+M0       any         write 0
+M1       ascending   read 0, write 1
+M2       ascending   read 1, write 0
+M3       descending  read 0, write 1
+M4       descending  read 1, write 0
+M5       any         read 0
+=======  ==========  ================
+
+The 10 operations per word take 2,560 cycles on 256 words, about 2.8 us. While
+BIST runs, every stream's ``tready`` is 0 and the index FIFO is not read. At
+the end the ring pointers, write buffers, sequencers, credits, index half flags,
+vector buffer flags and walker pointers are cleared, and the result of each
+macro is reported.
+
+4 Clocks
+========
+
+The clocks are listed below. Their names are fixed because the sign-off limits
+use them.
+
+====================  ==============================  ========  ================================================
+Clock                 Port                            Period    Used by
+====================  ==============================  ========  ================================================
+core_clk              ``core_clk`` (top), ``clk``     1.111 ns  datapath, macros, core side of the crossings
+fabric_clk            ``fabric_clk``                  1.6 ns    AHB-Lite slave, asynchronous to core_clk
+test_clk0 to 3        ``test_clk0`` to ``test_clk3``  10 ns     shift and capture, rising edges at 0, 2.5, 5 and
+                                                                7.5 ns
+test_clk              ``clk`` (partition)             10 ns     the partition in shift and capture
+====================  ==============================  ========  ================================================
+
+Six clock muxes (``clock_mux``, selected by ``test_mode``) sit in the top. In
+test mode ``u_clk_core`` and ``u_clk_fabric`` give ``test_clk0`` to the top's
+core and fabric logic, and ``u_clk_part0`` to ``u_clk_part3`` give
+``test_clkN`` to partition N. Each partition therefore has one clock port, which
+its constraints name ``core_clk`` in mode func and ``test_clk`` in shift and
+capture. Clock gates are ``clock_gate`` wrappers around ICGx1_ASAP7_75t_R, with
+``scan_en`` as test enable, and synchronizers are ``sync_2ff`` wrappers.
+
+5 Resets
+========
+
+The resets ``core_rst_n`` and ``fabric_rst_n`` (HRESETn) are active low. Each
+is synchronized in its own domain by a ``reset_sync`` wrapper, which takes both
+edges through three flops. Because assertion is synchronous too, the port
+handshakes change only on clock edges. The second flop closes the ports and
+the third resets the logic one edge later, so no port is open while the logic
+behind it is in reset, and the port gates are driven by a net with few loads. The partitions receive the synchronized
+core reset on ``rst_n``. Each side of the crossing also has its own
+``reset_sync`` of the other domain's raw reset. All registers use synchronous
+reset, because the ASAP7 scan flops have none. The synchronizers force their
+outputs inactive while ``test_mode`` is 1.
+
+While a domain's synchronized reset is asserted, none of its ports accepts a
+transfer. ``w0_tready``, ``w1_tready``, ``vec_tready`` and ``res_tvalid`` are 0,
+and the AHB-Lite slave drives ``hreadyout`` at 1 and answers nothing. Each reset may be asserted alone, with the following
+effect.
+
+============  ==========================================================================
+Reset         Effect
+============  ==========================================================================
+core alone    Aborts all work in flight. Rings, write buffers, credits, descriptor and
+              result FIFOs, result sets, walkers, index halves, vector buffers and BIST
+              are cleared, and the halves and buffers restart at 0. ``W0_STRIPS`` and
+              ``W1_STRIPS`` are cleared. A pending core-side access ends with ERROR, the
+              index FIFO is emptied, and core-side accesses get ERROR until the fabric's
+              copy of the reset ends. Every stream restarts at a strip boundary.
+fabric alone  Resets the slave and empties the index FIFO, so an uncommitted index is
+              lost. A commit that leaves the FIFO in the 3 core cycles before the core
+              sees the reset takes effect, and one still queued after that is lost.
+              Strips already committed run to their end on the core side. The core
+              drops its acknowledge.
+============  ==========================================================================
+
+What the sender and receiver of a cut strip must do is given in *GEMV Engine
+Interface*, section 10.
+
+The minimum pulse on either reset is 8 fabric cycles (12.8 ns, 11.5 core
+cycles), with both clocks running. Each synchronizer output then stays asserted
+for at least 7 cycles of its clock, which covers the two-cycle ERROR response
+and the FIFO flush. After a fabric reset the core drops its acknowledge within
+3 core cycles, and the fabric sees it low 2 fabric cycles later, within about
+6.5 ns. The slave serves accesses from the fifth fabric edge after
+``fabric_rst_n`` rises (*GEMV Engine Interface*, section 10), and the
+acknowledge is low by then. Each
+side's copy of the other reset passes two flops, while a pointer value cleared
+by the reset passes the other side's synchronizer, the pointer register and two
+more flops, so the copy always arrives first.
+
+6 Modes and Scan
+================
+
+Both levels have the three modes below.
+
+==========  =============  ===========  ==============================================
+Mode        ``test_mode``  ``scan_en``  Clocks
+==========  =============  ===========  ==============================================
+func        0              0            core_clk, fabric_clk
+shift       1              1            test_clk0 to test_clk3
+capture     1              0            test_clk0 to test_clk3
+==========  =============  ===========  ==============================================
+
+The design has full scan and clock gating. Synchronizer first stages and reset
+synchronizers are not on chains. There are 16 balanced chains, and within a
+level their lengths differ by at most one flop. Chain i runs from
+``scan_in[i]`` through the following segments to ``scan_out[i]``:
+
+#. top segment i (phase 0), stitched by the flow,
+#. a lockup latch clocked by the top core clock,
+#. partition 0 chain i (phase 0), then a lockup latch clocked by partition 0,
+#. partition 1 chain i (phase 1), then a lockup latch clocked by partition 1,
+#. partition 2 chain i (phase 2), then a lockup latch clocked by partition 2,
+#. partition 3 chain i (phase 3).
+
+The 64 ``scan_lockup`` latches (DLLx1_ASAP7_75t_R, transparent while their
+clock is low) are in the top. Until the flow stitches it, top segment i is
+empty in the RTL. The partition chains are stitched by location after the first
+global placement, and their scan flops are SDFH cells replacing DFFHQN.
+
+Each phase crossing is a hold path in shift. A bit launched by phase p at its
+rising edge t passes the latch at the falling edge, t + 5 ns. Phase p+1
+captures at t + 2.5 ns and sees the old bit, with about 2.5 ns of hold margin,
+and captures the new bit at t + 12.5 ns, with about 7.5 ns of setup margin.
+The staggered phases also spread the shift current, because one phase's flops
+switch at a time.
+
+7 Floorplan
+===========
+
+The die is a rectangle about 1.4 times as wide as tall. The partitions form a
+2x2 array with channels of at most 12 um. Its regions are listed below.
+
+=============  ===================================================================
+Region         Content
+=============  ===================================================================
+partition 0    south-west
+partition 1    north-west
+partition 2    south-east
+partition 3    north-east
+south strip    weight ingress, the 30 x 30 um keep-out, the index SRAM at its west
+               end, the walkers and the result merge
+west column    the two vector buffers, upright, with the vector loader
+north strip    AHB-Lite slave, test logic, clock muxes and reset synchronizers
+=============  ===================================================================
+
+Each partition column is fed by the weight port below it, ``w0_`` under
+partitions 0 and 1 and ``w1_`` under partitions 2 and 3. The keep-out of the
+droop and process monitor lies off center between the weight pins and the
+partitions, at the position that the chip gives. It is closed to cells and to
+M1 to M6, and the lanes pass around it below M7. The macros are not rotated,
+because their pins are on M4, which runs horizontally and reaches pins only on
+a vertical edge. The 84 um vector buffers therefore stand in a west column
+rather than in the south strip.
+
+All four partitions have the same orientation. Their pins face their sources.
+
+===============  ======  ==================================
+Level            Edge    Pins
+===============  ======  ==================================
+``gemv_engine``  south   ``w0_``, ``w1_``
+``gemv_engine``  west    ``vec_``, ``res_``
+``gemv_engine``  north   ``ahb_``, test pins, clocks, resets
+``gemv_part``    south   ``wt_``, ``desc_``
+``gemv_part``    west    ``res_``
+===============  ======  ==================================
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the power
+grid. The west pins run on M6 over the vector buffers, which obstruct only M1
+to M4.
+
+The sizes below are estimates. The real figures come from the first synthesis.
+Utilization counts standard cells and macros against the core area.
+
+* A partition holds about 25,000 cells, or 3,700 um2, and four macros of
+  16.72 x 84.0 um, or 5,618 um2. At 54% starting utilization its core is
+  (3,700 + 5,618) / 0.54 = 17,260 um2, near 173 x 100 um. The 84 um macros
+  leave 16 um of the height for rows and halos.
+* The south strip is set by the keep-out, not by cell area. 30 um of keep-out
+  with about 9 um on each side for the port and output registers gives 48 um,
+  which also holds the 42 um index SRAM.
+* The west column holds a 16.72 um macro and its pin access in 24 um. The north
+  strip is 10 um.
+* The die is then 24 + 2 x 173 + 12 = 382 um wide and 48 + 2 x 100 + 12 + 10 =
+  270 um tall, and with 2 um at each edge near 386 x 274 um (0.106 mm2, ratio
+  1.41). The top's 15,000 cells and three macros fill only about 15% of the
+  area outside the partitions.
+* The south edge carries 1,158 weight pins, 579 under each partition column, or
+  one pin per 0.30 um, about six M5 tracks.
+* The lanes and descriptors of partitions 1 and 3 need about 790 wires. A 12 um
+  channel offers only 250 M5 tracks and 187 M7 tracks. These wires therefore
+  run north on M7 over partitions 0 and 2, where 173 um gives about 2,700 M7
+  tracks less the power straps, and drop into the central channel at the south
+  edge of partitions 1 and 3.
+
+8 Power
+=======
+
+The supply is VDD and VSS. Each partition builds its grid on M1 to M6 and
+brings it out as M6 block pins. The top straps M7 over the partitions, and M8
+and M9 carry the mesh from VDD and VSS bumps on a 50 um pitch, which are the IR
+sources. Each bump feeds the M9 straps of its net at the points under its pad,
+whose size *GEMV Engine Integration Notes*, section 5, states. M8 and M9 are
+dense over the partitions, which have no grid above M6.
+
+Static IR is at most 3% of the supply per rail at 1.25 times the load. Because
+the drops of the two levels add, the budget is shared out as 2.5% for the top,
+from bump to partition pin, and 0.5% inside a partition. Static drop is linear
+in the load, so at the simulated load the limits are 2.5 / 1.25 = 2.0% for the
+top and 0.5 / 1.25 = 0.4% for a partition.
+
+The peak functional load is a fully dense strip with both weight ports busy
+every cycle. The shift load toggles every scan flop each cycle while the macros
+idle. A macro counts 3.5 mW when accessed every cycle and 0.4 mW when idle. In
+a dense strip each cycle writes one pair and reads the other, and all 16 banks
+count as accessed. Counting both vector buffers as accessed and the index as
+idle, the macros add about 63 mW to the peak load and 7.6 mW to the shift load.
+
+9 Performance
+=============
+
+With ``DOT_ROWS`` at 2 a partition reads one beat a cycle and a tile every 8
+cycles, and a lane delivers one beat a cycle, so the weight ports and the
+partitions run at the same rate. A dense strip has 1,024 tiles per partition
+and takes 8,192 cycles.
+
+The workload run of the testbench prints ``FIGURE tile_interval X``, where X is
+4 times the cycles from the first accepted weight beat to the last result beat,
+divided by the live tiles of the run. Four dense strips hold 16,384 live tiles
+and take at least 32,768 cycles, which gives 8.0. The bound of 8.2 allows
+33,587 cycles, so 819 cycles remain for filling the pipeline, the strip ends
+and the drain of the last strip. The estimated use is about 13 cycles to the
+first complete tile, about 8 for the dot-product and accumulate pipeline, a few
+at each strip end and about 130 for the last 128 result beats, near 170 cycles
+or 8.04.
+
+A run that loads the weights before x and the index fills the rings and then
+holds the ports until the first strip is committed. The wait is set by the
+driver and is not part of the engine's rate. That run therefore counts its
+cycles from the moment the first strip can start, when both its commit and its
+vector have arrived, and prints ``FIGURE prefetch_tile_interval X``. Its figure
+must also stay at or below 8.2, which shows that a full ring does not slow the
+reader. The sparse run prints ``sparse_tile_interval`` for the record.
+
+Sparse strips meet two other limits. The result port needs 128 cycles per
+strip, which bounds the strip rate below 16 tiles per partition and strip
+(1.6%). Loading the next index takes 186 core cycles, which bounds it below
+about 23 tiles (2.3%) when the driver writes at the full fabric rate. A strip
+of 10% density has about 102 tiles per partition, or 819 cycles, and is limited
+by neither.
+
+10 Targets
+==========
+
+The targets hold at SS, 0.63 V and 100 C with OCV, and hold is also checked at
+FF. The table lists them and where each is measured.
+
+============================  ==============================================  ==========================================
+Target                        Value                                           Measured by
+============================  ==============================================  ==========================================
+Clocks                        core 900 MHz, fabric 625 MHz, test 100 MHz      sign-off timing, every mode, SS and FF
+Uncertainty                   setup 35 ps, hold 8 ps                          sign-off constraints check
+Port budgets                  ``w0_``, ``w1_`` 600 ps, ``vec_``, ``res_``     sign-off constraints check
+                              450 ps, ``ahb_`` 700 ps
+Beat-to-bank latency          at most 6 core cycles without contention        testbench assertion
+Throughput                    ``tile_interval`` at most 8.2 over four dense   workload and prefetch runs (the sparse
+                              strips                                          run reports its figure)
+SLVT share                    at most 35% of cells                            project script
+Partition utilization         54% at the start                                floorplan check
+Top channels                  at most 12 um                                   floorplan check
+Static IR                     3% at 1.25 times the load, func and shift       sign-off IR at both levels (2.0% top,
+                                                                              0.4% partition at the simulated load)
+Size                          about 25,000 cells per partition, 15,000 at     first synthesis (estimate)
+                              the top
+============================  ==============================================  ==========================================
