@@ -1,0 +1,1921 @@
+// ============================================================================
+// gemv_tb.sv : self-checking top-level testbench of gemv_engine
+// ============================================================================
+`timescale 1ns/1ps
+
+module gemv_tb;
+
+  import gemv_model_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam logic [11:0] CONFIG      = 12'h000;
+  localparam logic [11:0] STATUS      = 12'h004;
+  localparam logic [11:0] HALF_STATE  = 12'h008;
+  localparam logic [11:0] COMMIT      = 12'h00C;
+  localparam logic [11:0] BIST_CTRL   = 12'h010;
+  localparam logic [11:0] BIST_STATUS = 12'h014;
+  localparam logic [11:0] W0_STRIPS   = 12'h018;
+  localparam logic [11:0] W1_STRIPS   = 12'h01C;
+  localparam logic [11:0] INDEX_BASE  = 12'h400;
+
+  // Reset edges, counted from the raw edge with the first clock edge after
+  // it as 1. Simulation has no metastable first sample, so the later edge
+  // that the interface allows for one is never taken.
+  localparam int  CLOSE_EDGE        = 2;
+  localparam int  CORE_OPEN_EDGE    = 4;
+  localparam int  FABRIC_FIRST_EDGE = 5;
+  localparam real FABRIC_PERIOD     = 1.6;
+  localparam real TILE_GOAL         = 8.2;
+
+  typedef enum int {
+    AHB_OKAY,
+    AHB_ERROR,
+    AHB_ABORTED,
+    AHB_CANCELLED
+  } ahb_response_t;
+
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [2:0]  size;
+  } ahb_request_t;
+
+  typedef struct {
+    logic [511:0] data;
+    logic [63:0]  keep;
+    logic         last;
+  } weight_beat_t;
+
+  typedef struct {
+    logic [127:0] data;
+    logic         last;
+  } vector_beat_t;
+
+  typedef struct {
+    logic [63:0] data;
+    int          strip;
+    int          beat;
+  } result_beat_t;
+
+  class index_job;
+    gemv_strip strip;
+    bit        descending;
+    bit        all_words;
+    int        commit_delay;
+
+    function new(gemv_strip strip);
+      this.strip        = strip;
+      this.descending   = 0;
+      this.all_words    = 0;
+      this.commit_delay = 0;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  real    core_period;
+  real    fabric_phase;
+  logic   core_clk;
+  logic   fabric_clk;
+  logic   core_rst_n;
+  logic   fabric_rst_n;
+  longint core_cycle;
+  longint fabric_cycle;
+  int     seed;
+  string  test_name;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 1.111;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    fabric_phase = real'($urandom_range(1599)) / 1000.0;
+  end
+
+  initial begin
+    core_clk = 1'b0;
+    #(core_period);
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    #(core_period + fabric_phase);
+    forever begin
+      #(FABRIC_PERIOD / 2.0) fabric_clk = ~fabric_clk;
+    end
+  end
+
+  initial begin
+    core_cycle = 0;
+    forever begin
+      @(posedge core_clk);
+      core_cycle++;
+    end
+  end
+
+  initial begin
+    fabric_cycle = 0;
+    forever begin
+      @(posedge fabric_clk);
+      fabric_cycle++;
+    end
+  end
+
+  // Edges seen since the raw reset fell, and since it rose
+  int core_reset_edges;
+  int fabric_reset_edges;
+  int core_release_edges;
+  int fabric_release_edges;
+
+  always @(posedge core_clk) begin
+    core_reset_edges   <= core_rst_n ? 0 : core_reset_edges + 1;
+    core_release_edges <= core_rst_n ? core_release_edges + 1 : 0;
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_reset_edges   <= fabric_rst_n ? 0 : fabric_reset_edges + 1;
+    fabric_release_edges <= fabric_rst_n ? fabric_release_edges + 1 : 0;
+  end
+
+  // Called at a clock edge: which edge of the reset, or after its release,
+  // this is, 0 when none
+  function automatic int core_reset_age();
+    return core_rst_n ? 0 : core_reset_edges + 1;
+  endfunction
+
+  function automatic int fabric_reset_age();
+    return fabric_rst_n ? 0 : fabric_reset_edges + 1;
+  endfunction
+
+  function automatic int core_release_age();
+    return core_rst_n ? core_release_edges + 1 : 0;
+  endfunction
+
+  function automatic int fabric_release_age();
+    return fabric_rst_n ? fabric_release_edges + 1 : 0;
+  endfunction
+
+  // Called at a core edge: no transfer may be sampled here. The ports close
+  // on the second edge of the reset and may open on the fourth after it.
+  function automatic bit core_ports_shut();
+    return core_reset_age() > CLOSE_EDGE
+        || (core_release_age() > 0 && core_release_age() <= CORE_OPEN_EDGE);
+  endfunction
+
+  function automatic string core_edge_name();
+    if (core_reset_age() > 0) begin
+      return $sformatf("edge %0d of core reset", core_reset_age());
+    end
+    return $sformatf("edge %0d after core reset", core_release_age());
+  endfunction
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic [511:0] w0_tdata;
+  logic [63:0]  w0_tkeep;
+  logic         w0_tvalid;
+  logic         w0_tready;
+  logic         w0_tlast;
+  logic [511:0] w1_tdata;
+  logic [63:0]  w1_tkeep;
+  logic         w1_tvalid;
+  logic         w1_tready;
+  logic         w1_tlast;
+  logic [127:0] vec_tdata;
+  logic         vec_tvalid;
+  logic         vec_tready;
+  logic         vec_tlast;
+  logic [63:0]  res_tdata;
+  logic         res_tvalid;
+  logic         res_tready;
+  logic         res_tlast;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         scan_en;
+  logic         test_mode;
+  logic         test_clk0;
+  logic         test_clk1;
+  logic         test_clk2;
+  logic         test_clk3;
+
+  // single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  // ==========================================================================
+  // Test clocks, four phases 2.5 ns apart, only in the scan run
+  // ==========================================================================
+  localparam int  SCAN_CHAINS = 16;
+  localparam real TEST_PERIOD = 10.0;
+
+  logic [SCAN_CHAINS-1:0] scan_data;
+  logic [3:0]             test_clock;
+  logic                   scan_shift;
+
+  assign scan_in   = scan_data;
+  assign scan_en   = scan_shift;
+  assign test_mode = scan_shift;
+  assign test_clk0 = test_clock[0];
+  assign test_clk1 = test_clock[1];
+  assign test_clk2 = test_clock[2];
+  assign test_clk3 = test_clock[3];
+
+  for (genvar k = 0; k < 4; k++) begin : g_test_clock
+    initial begin
+      test_clock[k] = 1'b0;
+      wait (scan_shift === 1'b1);
+      #(TEST_PERIOD * k / 4.0);
+      forever begin
+        test_clock[k] = 1'b1;
+        #(TEST_PERIOD / 2.0);
+        test_clock[k] = 1'b0;
+        #(TEST_PERIOD / 2.0);
+      end
+    end
+  end
+
+  gemv_engine dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .w0_tdata      (w0_tdata),
+    .w0_tkeep      (w0_tkeep),
+    .w0_tvalid     (w0_tvalid),
+    .w0_tready     (w0_tready),
+    .w0_tlast      (w0_tlast),
+    .w1_tdata      (w1_tdata),
+    .w1_tkeep      (w1_tkeep),
+    .w1_tvalid     (w1_tvalid),
+    .w1_tready     (w1_tready),
+    .w1_tlast      (w1_tlast),
+    .vec_tdata     (vec_tdata),
+    .vec_tvalid    (vec_tvalid),
+    .vec_tready    (vec_tready),
+    .vec_tlast     (vec_tlast),
+    .res_tdata     (res_tdata),
+    .res_tvalid    (res_tvalid),
+    .res_tready    (res_tready),
+    .res_tlast     (res_tlast),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .test_clk0     (test_clk0),
+    .test_clk1     (test_clk1),
+    .test_clk2     (test_clk2),
+    .test_clk3     (test_clk3)
+  );
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+  int errors;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0.3f ns %s: %s", $realtime, test_name, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Weight sources
+  // ==========================================================================
+  weight_beat_t weight_queue [2][$];
+  logic [511:0] weight_data  [2];
+  logic [63:0]  weight_keep  [2];
+  logic         weight_valid [2];
+  logic         weight_last  [2];
+  logic         weight_ready [2];
+  int           weight_valid_percent [2];
+  bit           weight_noise [2];
+  bit           keep_noise;
+  int           empty_beat_percent;
+  longint       weight_beats [2];
+  int           weight_strips [2];
+  longint       first_weight_cycle;
+
+  assign w0_tdata        = weight_data[0];
+  assign w0_tkeep        = weight_keep[0];
+  assign w0_tvalid       = weight_valid[0];
+  assign w0_tlast        = weight_last[0];
+  assign weight_ready[0] = w0_tready;
+  assign w1_tdata        = weight_data[1];
+  assign w1_tkeep        = weight_keep[1];
+  assign w1_tvalid       = weight_valid[1];
+  assign w1_tlast        = weight_last[1];
+  assign weight_ready[1] = w1_tready;
+
+  function automatic logic [511:0] noise512();
+    logic [511:0] value;
+    for (int k = 0; k < 16; k++) begin
+      value[32*k +: 32] = $urandom;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [127:0] noise128();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  for (genvar q = 0; q < 2; q++) begin : g_weight_source
+    initial begin
+      bit accepted;
+      weight_valid[q] = 1'b0;
+      weight_data[q]  = '0;
+      weight_keep[q]  = '0;
+      weight_last[q]  = 1'b0;
+      forever begin
+        @(posedge core_clk);
+        accepted = weight_valid[q] && weight_ready[q];
+        if (accepted) begin
+          if (core_ports_shut()) begin
+            fail($sformatf("w%0d beat accepted at %s", q, core_edge_name()));
+          end else if (core_reset_age() == 0) begin
+            if (weight_queue[q].size() == 0) begin
+              fail($sformatf("w%0d accepted a beat that was not offered", q));
+            end else begin
+              void'(weight_queue[q].pop_front());
+            end
+            if (first_weight_cycle < 0) begin
+              first_weight_cycle = core_cycle;
+            end
+            weight_beats[q]++;
+            if (weight_last[q]) begin
+              weight_strips[q]++;
+            end
+          end
+        end
+
+        @(negedge core_clk);
+        if (accepted || !weight_valid[q] || weight_noise[q] || !core_rst_n) begin
+          weight_noise[q] = !core_rst_n;
+          if (!core_rst_n) begin
+            weight_valid[q] = 1'b1;
+            weight_data[q]  = noise512();
+            weight_keep[q]  = {$urandom, $urandom};
+            weight_last[q]  = 1'($urandom);
+          end else if (weight_queue[q].size() > 0 && $urandom_range(99) < weight_valid_percent[q]) begin
+            weight_valid[q] = 1'b1;
+            weight_data[q]  = weight_queue[q][0].data;
+            weight_keep[q]  = weight_queue[q][0].keep;
+            weight_last[q]  = weight_queue[q][0].last;
+          end else begin
+            weight_valid[q] = 1'b0;
+            weight_data[q]  = noise512();
+            weight_keep[q]  = {$urandom, $urandom};
+            weight_last[q]  = 1'($urandom);
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Vector source
+  // ==========================================================================
+  vector_beat_t vector_queue [$];
+  int           vector_valid_percent;
+  int           vectors_accepted;
+  longint       last_vector_cycle;
+  bit           vector_noise;
+
+  initial begin
+    bit accepted;
+    vec_tvalid = 1'b0;
+    vec_tdata  = '0;
+    vec_tlast  = 1'b0;
+    forever begin
+      @(posedge core_clk);
+      accepted = vec_tvalid && vec_tready;
+      if (accepted) begin
+        if (core_ports_shut()) begin
+          fail($sformatf("vec beat accepted at %s", core_edge_name()));
+        end else if (core_reset_age() == 0) begin
+          if (vector_queue.size() == 0) begin
+            fail("vec accepted a beat that was not offered");
+          end else begin
+            void'(vector_queue.pop_front());
+          end
+          if (vec_tlast) begin
+            vectors_accepted++;
+            last_vector_cycle = core_cycle;
+          end
+        end
+      end
+
+      @(negedge core_clk);
+      if (accepted || !vec_tvalid || vector_noise || !core_rst_n) begin
+        vector_noise = !core_rst_n;
+        if (!core_rst_n) begin
+          vec_tvalid = 1'b1;
+          vec_tdata  = noise128();
+          vec_tlast  = 1'($urandom);
+        end else if (vector_queue.size() > 0 && $urandom_range(99) < vector_valid_percent) begin
+          vec_tvalid = 1'b1;
+          vec_tdata  = vector_queue[0].data;
+          vec_tlast  = vector_queue[0].last;
+        end else begin
+          vec_tvalid = 1'b0;
+          vec_tdata  = noise128();
+          vec_tlast  = 1'($urandom);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Result sink and scoreboard
+  // ==========================================================================
+  result_beat_t expected_queue [$];
+  int           result_ready_percent;
+  int           result_stall_cycles;
+  int           strips_checked;
+  longint       last_result_cycle;
+
+  initial begin
+    bit accepted;
+    res_tready = 1'b0;
+    forever begin
+      @(posedge core_clk);
+      accepted = res_tvalid && res_tready;
+      if (accepted) begin
+        if (core_ports_shut()) begin
+          fail($sformatf("result beat accepted at %s", core_edge_name()));
+        end else if (core_reset_age() == 0) begin
+          if (expected_queue.size() == 0) begin
+            fail($sformatf("unexpected result beat %h", res_tdata));
+          end else begin
+            result_beat_t expected;
+            expected = expected_queue.pop_front();
+            if (res_tdata !== expected.data) begin
+              fail($sformatf("strip %0d beat %0d (rows %0d, %0d): got %h expected %h",
+                             expected.strip, expected.beat, 2 * expected.beat,
+                             2 * expected.beat + 1, res_tdata, expected.data));
+            end
+            if (res_tlast !== (expected.beat == RESULT_BEATS - 1)) begin
+              fail($sformatf("strip %0d beat %0d: res_tlast %b", expected.strip, expected.beat, res_tlast));
+            end
+            if (expected.beat == RESULT_BEATS - 1) begin
+              strips_checked++;
+            end
+          end
+          last_result_cycle = core_cycle;
+        end
+      end
+
+      @(negedge core_clk);
+      if (result_stall_cycles > 0) begin
+        result_stall_cycles--;
+        res_tready = 1'b0;
+      end else begin
+        res_tready = ($urandom_range(99) < result_ready_percent);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Port protocol checks
+  // ==========================================================================
+  realtime last_core_edge;
+  bit      protocol_armed;
+  logic    held_valid;
+  logic    held_ready;
+  logic [63:0] held_data;
+  logic    held_last;
+
+  longint  last_ready_cycle;
+
+  always @(posedge core_clk) begin
+    last_core_edge = $realtime;
+    if (w0_tready === 1'b1 || w1_tready === 1'b1 || vec_tready === 1'b1) begin
+      last_ready_cycle = core_cycle;
+    end
+  end
+
+  // Handshake outputs move only on core clock edges
+  always @(w0_tready or w1_tready or vec_tready or res_tvalid) begin
+    if (protocol_armed && $realtime != last_core_edge) begin
+      fail("a core port handshake output changed between core clock edges");
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (protocol_armed && core_reset_age() == 0 && held_valid === 1'b1 && held_ready !== 1'b1) begin
+      if (res_tvalid !== 1'b1) begin
+        fail("res_tvalid dropped before res_tready");
+      end else if (res_tdata !== held_data || res_tlast !== held_last) begin
+        fail("res_tdata or res_tlast changed while waiting for res_tready");
+      end
+    end
+    held_valid = res_tvalid;
+    held_ready = res_tready;
+    held_data  = res_tdata;
+    held_last  = res_tlast;
+  end
+
+  // Reset edges of the last rising edge, read at the falling edge after it
+  int core_edge_reset;
+  int core_edge_release;
+  int fabric_edge_reset;
+  int fabric_edge_release;
+  bit core_reset_seen;
+  bit fabric_reset_seen;
+
+  always @(posedge core_clk) begin
+    core_edge_reset   = core_reset_age();
+    core_edge_release = core_release_age();
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_edge_reset   = fabric_reset_age();
+    fabric_edge_release = fabric_release_age();
+  end
+
+  // Port state set by a rising edge is checked at the falling edge after it.
+  // Outputs must be known from the first closed cycle on.
+  always @(negedge core_clk) begin
+    if (protocol_armed) begin
+      if (core_edge_reset >= CLOSE_EDGE
+          || (core_edge_release > 0 && core_edge_release < CORE_OPEN_EDGE)) begin
+        core_reset_seen = 1;
+        if (w0_tready !== 1'b0 || w1_tready !== 1'b0 || vec_tready !== 1'b0 || res_tvalid !== 1'b0) begin
+          fail($sformatf("core ports open after %s edge %0d (w0 %b w1 %b vec %b res %b)",
+                         core_edge_reset > 0 ? "reset" : "release",
+                         core_edge_reset > 0 ? core_edge_reset : core_edge_release,
+                         w0_tready, w1_tready, vec_tready, res_tvalid));
+        end
+      end else if (core_reset_seen
+                   && ^{w0_tready, w1_tready, vec_tready, res_tvalid, res_tlast} === 1'bx) begin
+        fail($sformatf("unknown core port control output (w0 %b w1 %b vec %b res %b last %b)",
+                       w0_tready, w1_tready, vec_tready, res_tvalid, res_tlast));
+      end
+    end
+  end
+
+  always @(negedge fabric_clk) begin
+    if (protocol_armed) begin
+      if (fabric_edge_reset >= CLOSE_EDGE
+          || (fabric_edge_release > 0 && fabric_edge_release < FABRIC_FIRST_EDGE)) begin
+        fabric_reset_seen = 1;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          fail($sformatf("AHB-Lite slave not ready and OKAY after fabric %s edge %0d",
+                         fabric_edge_reset > 0 ? "reset" : "release",
+                         fabric_edge_reset > 0 ? fabric_edge_reset : fabric_edge_release));
+        end
+      end else if (fabric_reset_seen && ^{ahb_hreadyout, ahb_hresp} === 1'bx) begin
+        fail($sformatf("unknown AHB-Lite response (hreadyout %b hresp %b)", ahb_hreadyout, ahb_hresp));
+      end
+    end
+  end
+
+  // The bus holds IDLE until the slave serves it. The edge of the first
+  // address phase after a fabric reset is kept for the runs to check.
+  int fabric_first_access_edge;
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      fabric_first_access_edge = 0;
+    end else if (fabric_first_access_edge == 0 && ahb_hsel && ahb_htrans[1] && ahb_hready) begin
+      fabric_first_access_edge = fabric_release_age();
+      if (protocol_armed && fabric_first_access_edge < FABRIC_FIRST_EDGE) begin
+        fail($sformatf("address phase at fabric edge %0d after the reset", fabric_first_access_edge));
+      end
+    end
+  end
+
+  // Fabric cycles in which a posted write waited for FIFO room
+  int   posted_waits;
+  bit   data_phase;
+  logic data_posted;
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      data_phase = 0;
+    end else begin
+      if (data_phase && data_posted && ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0) begin
+        posted_waits++;
+      end
+      if (ahb_hready) begin
+        data_phase  = ahb_hsel && ahb_htrans[1];
+        data_posted = ahb_hwrite && (ahb_haddr == COMMIT || ahb_haddr >= INDEX_BASE);
+      end
+    end
+  end
+
+  // Edge of the first stream beat after a core reset, for the record
+  int core_first_beat_edge;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_first_beat_edge = 0;
+    end else if (core_first_beat_edge == 0
+                 && ((w0_tvalid && w0_tready) || (w1_tvalid && w1_tready) || (vec_tvalid && vec_tready))) begin
+      core_first_beat_edge = core_release_age();
+    end
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+  bit ahb_busy;
+
+  task automatic ahb_idle();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot  = 4'b0011;
+    ahb_haddr  = 12'($urandom);
+  endtask
+
+  task automatic ahb_present(ahb_request_t request, bit sequential);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = sequential ? 2'b11 : 2'b10;
+    ahb_hburst = sequential ? 3'd1 : 3'd0;
+    ahb_hwrite = request.write;
+    ahb_haddr  = request.address;
+    ahb_hsize  = request.size;
+  endtask
+
+  // Pipelined transfers, one address phase behind the other. An ERROR
+  // cancels the transfers behind it, and a fabric reset aborts them all.
+  task automatic ahb_run(ahb_request_t requests[$], ref ahb_response_t responses[$],
+                         ref logic [31:0] read_data[$]);
+    int count;
+    int next;
+    int address;
+    int data;
+    bit cancel;
+    bit error_first;
+
+    count = requests.size();
+    responses = {};
+    read_data = {};
+    for (int i = 0; i < count; i++) begin
+      responses.push_back(AHB_CANCELLED);
+      read_data.push_back('0);
+    end
+    while (ahb_busy) begin
+      @(posedge fabric_clk);
+    end
+    ahb_busy = 1;
+
+    next        = 0;
+    address     = -1;
+    data        = -1;
+    cancel      = 0;
+    error_first = 0;
+    @(negedge fabric_clk);
+    if (count > 0) begin
+      ahb_present(requests[0], 0);
+      address = 0;
+      next    = 1;
+    end
+
+    while (address >= 0 || data >= 0) begin
+      @(posedge fabric_clk);
+      if (!fabric_rst_n) begin
+        for (int i = 0; i < count; i++) begin
+          if (i == address || i == data || i >= next) begin
+            responses[i] = AHB_ABORTED;
+          end
+        end
+        address = -1;
+        data    = -1;
+        @(negedge fabric_clk);
+        ahb_idle();
+        break;
+      end
+
+      if (data >= 0) begin
+        if (ahb_hresp && !ahb_hreadyout) begin
+          error_first = 1;
+          cancel      = 1;
+        end else if (ahb_hreadyout) begin
+          if (ahb_hresp && !error_first) begin
+            fail($sformatf("AHB-Lite ERROR at %h without its first cycle", requests[data].address));
+          end
+          if (!ahb_hresp && error_first) begin
+            fail($sformatf("AHB-Lite ERROR at %h ended as OKAY", requests[data].address));
+          end
+          responses[data] = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+          read_data[data] = ahb_hrdata;
+          if (!requests[data].write && !ahb_hresp && ^ahb_hrdata === 1'bx) begin
+            fail($sformatf("AHB-Lite read of %h returned unknown bits", requests[data].address));
+          end
+          if (!requests[data].write && ahb_hresp && ahb_hrdata !== '0) begin
+            fail($sformatf("AHB-Lite ERROR at %h with read data %h", requests[data].address, ahb_hrdata));
+          end
+          error_first = 0;
+          data        = -1;
+        end
+      end
+      if (ahb_hreadyout && address >= 0 && data < 0) begin
+        data    = address;
+        address = -1;
+      end
+
+      @(negedge fabric_clk);
+      if (data >= 0 && requests[data].write) begin
+        ahb_hwdata = requests[data].data;
+      end
+      if (cancel) begin
+        address = -1;
+      end
+      if (address < 0 && !cancel && next < count) begin
+        ahb_present(requests[next],
+                    next > 0 && requests[next].address == requests[next-1].address + 12'd4);
+        address = next;
+        next++;
+      end
+      if (address < 0) begin
+        ahb_idle();
+      end
+    end
+    ahb_busy = 0;
+  endtask
+
+  function automatic ahb_request_t ahb_request(bit write, logic [11:0] address,
+                                                logic [31:0] data = '0, logic [2:0] size = 3'd2);
+    ahb_request_t request;
+    request.write   = write;
+    request.address = address;
+    request.data    = data;
+    request.size    = size;
+    return request;
+  endfunction
+
+  task automatic ahb_single(bit write, logic [11:0] address, logic [31:0] write_data,
+                            output logic [31:0] read_data, output ahb_response_t response,
+                            input logic [2:0] size = 3'd2);
+    ahb_request_t  requests [$];
+    ahb_response_t responses [$];
+    logic [31:0]   data [$];
+    requests.push_back(ahb_request(write, address, write_data, size));
+    ahb_run(requests, responses, data);
+    read_data = data[0];
+    response  = responses[0];
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data, output ahb_response_t response);
+    ahb_single(0, address, '0, data, response);
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data, output ahb_response_t response);
+    logic [31:0] unused;
+    ahb_single(1, address, data, unused, response);
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    ahb_response_t response;
+    ahb_read(address, data, response);
+    if (response != AHB_OKAY) begin
+      fail($sformatf("read of %h answered %s", address, response.name()));
+    end
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] address, logic [31:0] data = '0,
+                              logic [2:0] size = 3'd2);
+    logic [31:0]   unused;
+    ahb_response_t response;
+    ahb_single(write, address, data, unused, response, size);
+    if (response != AHB_ERROR) begin
+      fail($sformatf("%s of %h size %0d answered %s, expected ERROR",
+                     write ? "write" : "read", address, size, response.name()));
+    end
+  endtask
+
+  function automatic logic [31:0] commit_word(gemv_strip strip);
+    return {7'd0, 1'(strip.half), 7'd0, strip.last_of_vector, 3'd0, 13'(strip.length)};
+  endfunction
+
+  function automatic logic [11:0] index_address(int half, int word);
+    return INDEX_BASE + 12'(half * 512 + 4 * word);
+  endfunction
+
+  // ==========================================================================
+  // Index loader
+  // ==========================================================================
+  index_job job_queue [$];
+  int       commits_done;
+  int       core_reset_count;
+  longint   first_commit_cycle;
+  bit       loader_busy;
+
+  task automatic wait_writable(int half);
+    logic [31:0] state;
+    forever begin
+      read_register(HALF_STATE, state);
+      if (state[half]) begin
+        break;
+      end
+      repeat (4) @(posedge fabric_clk);
+    end
+  endtask
+
+  function automatic void check_responses(gemv_strip strip, ahb_request_t requests[$],
+                                         ahb_response_t responses[$], int resets);
+    foreach (responses[i]) begin
+      if (responses[i] != AHB_OKAY && resets == core_reset_count) begin
+        fail($sformatf("strip %0d index write %0d to %h answered %s",
+                       strip.id, i, requests[i].address, responses[i].name()));
+        break;
+      end
+    end
+  endfunction
+
+  task automatic load_index(index_job job);
+    ahb_request_t  requests [$];
+    ahb_response_t responses [$];
+    logic [31:0]   unused [$];
+    int            words;
+    gemv_strip     strip;
+    int            resets;
+
+    resets = core_reset_count;
+    strip  = job.strip;
+    wait_writable(strip.half);
+    words = job.all_words ? INDEX_WORDS / PARTS : strip.index_words_used();
+    for (int part = 0; part < PARTS; part++) begin
+      for (int group = 0; group < words; group++) begin
+        requests.push_back(ahb_request(1, index_address(strip.half, 32 * part + group),
+                                       strip.index_word(32 * part + group)));
+      end
+    end
+
+    // column 0 of partition 0 last, right in front of the commit
+    if (job.descending) begin
+      requests.reverse();
+    end
+    if (job.commit_delay == 0) begin
+      requests.push_back(ahb_request(1, COMMIT, commit_word(strip)));
+    end
+    ahb_run(requests, responses, unused);
+    check_responses(strip, requests, responses, resets);
+    if (job.commit_delay > 0) begin
+      repeat (job.commit_delay) @(posedge fabric_clk);
+      requests = {ahb_request(1, COMMIT, commit_word(strip))};
+      ahb_run(requests, responses, unused);
+      check_responses(strip, requests, responses, resets);
+    end
+    if (first_commit_cycle < 0) begin
+      first_commit_cycle = core_cycle;
+    end
+    commits_done++;
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge fabric_clk);
+      if (job_queue.size() > 0 && fabric_rst_n) begin
+        loader_busy = 1;
+        load_index(job_queue.pop_front());
+        loader_busy = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Scenario tasks
+  // ==========================================================================
+  int     strip_count;
+  int     next_half;
+  int     strips_expected;
+  longint tiles_sent;
+
+  function automatic gemv_strip new_strip(gemv_vector vector, int length, bit last_of_vector,
+                                          int percent = 100);
+    gemv_strip strip;
+    strip = new(strip_count, vector, length, last_of_vector);
+    strip_count++;
+    strip.fill_all(percent);
+    strip.half = next_half;
+    next_half ^= 1;
+    return strip;
+  endfunction
+
+  function automatic void queue_vector(gemv_vector vector);
+    vector_beat_t beat;
+    for (int b = 0; b < vector.beats; b++) begin
+      beat.data = vector.beat(b);
+      beat.last = (b == vector.beats - 1);
+      vector_queue.push_back(beat);
+    end
+  endfunction
+
+  function automatic void queue_weights(gemv_strip strip);
+    logic [255:0] lane [2][$];
+    weight_beat_t beat;
+    for (int q = 0; q < 2; q++) begin
+      int beats;
+      strip.lane_beats(2 * q, lane[0]);
+      strip.lane_beats(2 * q + 1, lane[1]);
+      beats = (lane[0].size() > lane[1].size()) ? lane[0].size() : lane[1].size();
+      if (beats == 0) begin
+        beats = 1;
+      end
+      for (int b = 0; b < beats; b++) begin
+        if ($urandom_range(99) < empty_beat_percent) begin
+          beat.data = noise512();
+          beat.keep = '0;
+          beat.last = 1'b0;
+          weight_queue[q].push_back(beat);
+        end
+        beat.data = noise512();
+        beat.keep = '0;
+        for (int l = 0; l < 2; l++) begin
+          if (b < lane[l].size()) begin
+            beat.data[256*l +: 256] = lane[l][b];
+            beat.keep[32*l +: 32]   = keep_noise ? ($urandom | (32'd1 << $urandom_range(31))) : '1;
+          end
+        end
+        beat.last = (b == beats - 1);
+        weight_queue[q].push_back(beat);
+      end
+    end
+    tiles_sent += strip.all_live_tiles();
+  endfunction
+
+  function automatic void queue_results(gemv_strip strip);
+    logic [63:0]  beats [$];
+    result_beat_t expected;
+    strip.result_beats(beats);
+    foreach (beats[b]) begin
+      expected.data  = beats[b];
+      expected.strip = strip.id;
+      expected.beat  = b;
+      expected_queue.push_back(expected);
+    end
+    strips_expected++;
+  endfunction
+
+  function automatic index_job queue_index(gemv_strip strip);
+    index_job job;
+    job = new(strip);
+    job_queue.push_back(job);
+    return job;
+  endfunction
+
+  function automatic void queue_strip(gemv_strip strip);
+    void'(queue_index(strip));
+    queue_results(strip);
+    queue_weights(strip);
+  endfunction
+
+  task automatic wait_core_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_fabric_cycles(int cycles);
+    repeat (cycles) @(posedge fabric_clk);
+  endtask
+
+  task automatic wait_results();
+    while (strips_checked < strips_expected || expected_queue.size() > 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_loader();
+    while (job_queue.size() > 0 || loader_busy) begin
+      @(posedge fabric_clk);
+    end
+  endtask
+
+  task automatic wait_vectors(int count);
+    while (vectors_accepted < count) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // After a core reset the bus answers ERROR until its copy of the reset ends
+  task automatic wait_core_side();
+    logic [31:0]   status;
+    ahb_response_t response;
+    int            tries;
+    tries = 0;
+    do begin
+      ahb_read(STATUS, status, response);
+      tries++;
+    end while (response != AHB_OKAY && tries < 8);
+    if (response != AHB_OKAY || (status & 32'h8E) !== '0) begin
+      fail($sformatf("STATUS %s %h after core reset", response.name(), status));
+    end
+  endtask
+
+  // Everything accepted has been computed and drained
+  task automatic expect_idle();
+    logic [31:0] status;
+    int          polls;
+    wait_loader();
+    wait_results();
+    polls = 0;
+    do begin
+      read_register(STATUS, status);
+      polls++;
+    end while (!status[0] && polls < 50);
+    if (status[6:0] !== 7'b000_0001) begin
+      fail($sformatf("STATUS %h after the last strip, expected idle", status));
+    end
+    if (status[7] !== 1'(next_half)) begin
+      fail($sformatf("STATUS next_half %b, expected %0d", status[7], next_half));
+    end
+    expect_register(HALF_STATE, 32'h3, 32'h3);
+    expect_register(W0_STRIPS, 32'(weight_strips[0]), 32'hFFFF);
+    expect_register(W1_STRIPS, 32'(weight_strips[1]), 32'hFFFF);
+  endtask
+
+  // Polls STATUS until the halves in use match, then checks the low byte
+  task automatic expect_halves(logic [1:0] in_use, logic [7:0] expected, logic [7:0] mask);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      read_register(STATUS, status);
+      polls++;
+    end while (status[3:2] !== in_use && polls < 20);
+    if ((status[7:0] & mask) !== (expected & mask)) begin
+      fail($sformatf("STATUS %h, expected %h under mask %h", status[7:0], expected, mask));
+    end
+  endtask
+
+  function automatic void print_interval(string name, longint start_cycle, longint tiles);
+    real interval;
+    interval = 4.0 * real'(last_result_cycle - start_cycle) / real'(tiles);
+    $display("FIGURE %s %0.3f", name, interval);
+    $display("%s: %0d live tiles, %0d cycles", name, tiles, last_result_cycle - start_cycle);
+  endfunction
+
+  // Clears the bench's view of the core side, as the engine does at core reset
+  task automatic forget_core_state();
+    for (int q = 0; q < 2; q++) begin
+      weight_queue[q]  = {};
+      weight_strips[q] = 0;
+    end
+    vector_queue    = {};
+    expected_queue  = {};
+    job_queue       = {};
+    strips_expected = strips_checked;
+    next_half       = 0;
+  endtask
+
+  // Raw assertion 100 ps before a core edge, release just after one
+  task automatic pulse_core_reset(int cycles);
+    @(negedge core_clk);
+    #(core_period / 2.0 - 0.1);
+    core_rst_n = 1'b0;
+    core_reset_count++;
+    forget_core_state();
+    repeat (cycles) @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_fabric_reset(int cycles);
+    @(negedge fabric_clk);
+    #(FABRIC_PERIOD / 2.0 - 0.1);
+    fabric_rst_n = 1'b0;
+    repeat (cycles) @(posedge fabric_clk);
+    #0.1;
+    fabric_rst_n = 1'b1;
+  endtask
+
+  // Returns on the fourth fabric edge after the release, so that an access
+  // started now has its address phase sampled on the fifth
+  task automatic wait_fabric_open();
+    do begin
+      @(posedge fabric_clk);
+    end while (fabric_release_age() < FABRIC_FIRST_EDGE - 1);
+  endtask
+
+  function automatic void check_first_access(string name);
+    if (fabric_first_access_edge != FABRIC_FIRST_EDGE) begin
+      fail($sformatf("%s sampled at fabric edge %0d after the reset, expected %0d",
+                     name, fabric_first_access_edge, FABRIC_FIRST_EDGE));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  task automatic start_engine();
+    core_rst_n     = 1'b0;
+    fabric_rst_n   = 1'b0;
+    protocol_armed = 1;
+    ahb_idle();
+    ahb_hwdata = '0;
+    wait_fabric_cycles(10);
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    @(posedge fabric_clk);
+    #0.1;
+    fabric_rst_n = 1'b1;
+    wait_fabric_open();
+    expect_register(CONFIG, 32'h0000_0042, 32'hFF);
+    check_first_access("CONFIG read after the first reset");
+  endtask
+
+  task automatic run_workload();
+    gemv_vector vector;
+    gemv_strip  strips [4];
+    longint     start_ns;
+
+    result_ready_percent = 85;
+    vector = new(MAX_LENGTH);
+    queue_vector(vector);
+    foreach (strips[s]) begin
+      strips[s] = new_strip(vector, MAX_LENGTH, s == 3);
+      void'(queue_index(strips[s]));
+      queue_results(strips[s]);
+    end
+    wait_vectors(1);
+    while (commits_done < 1) begin
+      @(posedge core_clk);
+    end
+
+    start_ns = longint'($realtime);
+    foreach (strips[s]) begin
+      queue_weights(strips[s]);
+    end
+    wait_results();
+    $display("FIGURE workload_start_ns %0d", start_ns);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    print_interval("tile_interval", first_weight_cycle, tiles_sent);
+    expect_idle();
+  endtask
+
+  task automatic run_sparse();
+    gemv_vector vectors [3];
+    gemv_strip  strips [8];
+    int         vector_number;
+
+    result_ready_percent = 70;
+    foreach (vectors[v]) begin
+      vectors[v] = new(MAX_LENGTH);
+    end
+    vector_number = 0;
+    foreach (strips[s]) begin
+      bit last;
+      last = (s == 2 || s == 5 || s == 7);
+      strips[s] = new_strip(vectors[vector_number], MAX_LENGTH, last, 10);
+      void'(queue_index(strips[s]));
+      queue_results(strips[s]);
+      if (last) begin
+        vector_number++;
+      end
+    end
+    queue_vector(vectors[0]);
+    wait_vectors(1);
+    while (commits_done < 1) begin
+      @(posedge core_clk);
+    end
+
+    queue_vector(vectors[1]);
+    queue_vector(vectors[2]);
+    foreach (strips[s]) begin
+      queue_weights(strips[s]);
+    end
+    wait_results();
+    print_interval("sparse_tile_interval", first_weight_cycle, tiles_sent);
+    expect_idle();
+  endtask
+
+  // Very unequal lanes, an empty lane, an empty partition and an empty strip
+  task automatic run_lanes();
+    gemv_vector vectors [2];
+    gemv_strip  strip;
+
+    keep_noise = 1;
+    empty_beat_percent = 3;
+    weight_valid_percent = '{85, 70};
+    result_ready_percent = 80;
+    vectors[0] = new(512);
+    vectors[1] = new(512);
+    queue_vector(vectors[0]);
+    queue_vector(vectors[1]);
+
+    strip = new_strip(vectors[0], 512, 0);
+    strip.fill(0, 100);
+    strip.fill(1, 3);
+    strip.fill(2, 50);
+    strip.fill(3, 0);
+    queue_strip(strip);
+
+    strip = new_strip(vectors[0], 512, 0);
+    strip.fill(0, 0);
+    strip.fill(1, 100);
+    strip.fill(2, 0);
+    strip.fill_count(3, 1);
+    queue_strip(strip);
+
+    strip = new_strip(vectors[0], 512, 1, 0);
+    queue_strip(strip);
+
+    strip = new_strip(vectors[1], 512, 0);
+    strip.fill(0, 0);
+    strip.fill(1, 0);
+    strip.fill(2, 100);
+    strip.fill(3, 60);
+    strip.kind = WEIGHTS_MOST_POSITIVE;
+    queue_strip(strip);
+
+    strip = new_strip(vectors[1], 512, 1);
+    strip.fill_count(0, 1);
+    strip.fill(1, 100);
+    strip.fill(2, 100);
+    strip.fill_count(3, 2);
+    strip.kind = WEIGHTS_MOST_NEGATIVE;
+    queue_strip(strip);
+
+    expect_idle();
+  endtask
+
+  // Several strips per vector, the next vector loaded during the first strip
+  task automatic run_short_vector();
+    gemv_vector vectors [3];
+    gemv_strip  strip;
+
+    weight_valid_percent = '{90, 90};
+    vector_valid_percent = 60;
+    vectors[0] = new(1000);
+    vectors[1] = new(1000, VECTOR_BEATS + 4);
+    vectors[2] = new(17);
+    queue_vector(vectors[0]);
+    queue_vector(vectors[1]);
+    foreach (vectors[v]) begin
+      int strips;
+      strips = (v == 2) ? 2 : 3;
+      for (int s = 0; s < strips; s++) begin
+        strip = new_strip(vectors[v], vectors[v].length, s == strips - 1, (v == 2) ? 100 : 40);
+        queue_strip(strip);
+      end
+    end
+
+    // the third vector waits for the first buffer to be left
+    while (vectors_accepted < 2) begin
+      @(posedge core_clk);
+    end
+    queue_vector(vectors[2]);
+    expect_idle();
+  endtask
+
+  // Result back-pressure, and commits withheld while weights keep arriving
+  task automatic run_stalls();
+    gemv_vector vector;
+    gemv_strip  strip;
+    index_job   job;
+
+    weight_valid_percent = '{75, 95};
+    vector_valid_percent = 50;
+    vector = new(512);
+    queue_vector(vector);
+    for (int s = 0; s < 4; s++) begin
+      strip = new_strip(vector, 512, s == 3, 60);
+      job = queue_index(strip);
+      if (s == 1 || s == 3) begin
+        job.commit_delay = 500;
+      end
+      queue_results(strip);
+      queue_weights(strip);
+    end
+
+    fork
+      begin
+        while (strips_checked < 3) begin
+          wait_core_cycles($urandom_range(150, 50));
+          result_stall_cycles = $urandom_range(250, 60);
+        end
+      end
+    join_none
+    result_ready_percent = 40;
+    expect_idle();
+  endtask
+
+  // A core reset cuts a strip on every port, then an index write
+  task automatic run_core_reset();
+    gemv_vector    vectors [2];
+    gemv_strip     strip;
+    ahb_request_t  requests [$];
+    ahb_response_t responses [$];
+    logic [31:0]   data [$];
+    logic [31:0]   status;
+    ahb_response_t response;
+    int            first_error;
+
+    // cut strips in mid-traffic
+    vector_valid_percent = 100;
+    result_ready_percent = 15;
+    vectors[0] = new(256);
+    vectors[1] = new(4096);
+    queue_vector(vectors[0]);
+    strip = new_strip(vectors[0], 256, 0, 50);
+    queue_strip(strip);
+    strip = new_strip(vectors[0], 1024, 1, 100);
+    queue_strip(strip);
+    wait_vectors(1);
+    vector_valid_percent = 20;
+    queue_vector(vectors[1]);
+    while (expected_queue.size() > RESULT_BEATS + 60) begin
+      @(posedge core_clk);
+    end
+    if (weight_queue[0].size() == 0 || weight_queue[1].size() == 0 || vector_queue.size() == 0) begin
+      fail("core reset did not land in mid-strip");
+    end
+    fork
+      pulse_core_reset(20);
+      begin
+        wait_fabric_cycles(6);
+        expect_register(HALF_STATE, 32'h0, 32'h3);
+        expect_error(0, STATUS);
+      end
+    join
+
+    // first cycle after the reset: both weight ports and the vector offer data,
+    // and the core side still answers ERROR on the bus
+    vector_valid_percent = 100;
+    result_ready_percent = 100;
+    vectors[0] = new(256);
+    queue_vector(vectors[0]);
+    strip = new_strip(vectors[0], 256, 1, 70);
+    queue_results(strip);
+    queue_weights(strip);
+    expect_error(0, STATUS);
+    wait_core_side();
+    $display("first stream beat at core edge %0d after the reset", core_first_beat_edge);
+    void'(queue_index(strip));
+    expect_idle();
+
+    // reset during an index write
+    vectors[0] = new(4096);
+    queue_vector(vectors[0]);
+    strip = new_strip(vectors[0], 4096, 1, 30);
+    for (int w = 0; w < INDEX_WORDS; w++) begin
+      requests.push_back(ahb_request(1, index_address(strip.half, w), strip.index_word(w)));
+    end
+    requests.push_back(ahb_request(1, COMMIT, commit_word(strip)));
+    fork
+      ahb_run(requests, responses, data);
+      begin
+        wait_fabric_cycles(20);
+        pulse_core_reset(14);
+      end
+    join
+    wait_core_side();
+    first_error = -1;
+    foreach (responses[i]) begin
+      if (responses[i] == AHB_ERROR && first_error < 0) begin
+        first_error = i;
+      end
+    end
+    if (first_error < 10 || responses[INDEX_WORDS] == AHB_OKAY) begin
+      fail($sformatf("index write under core reset: first ERROR at word %0d, commit %s",
+                     first_error, responses[INDEX_WORDS].name()));
+    end
+
+    // a pending handshake access ends with ERROR
+    fork
+      ahb_read(STATUS, status, response);
+      begin
+        @(negedge ahb_hreadyout);
+        pulse_core_reset(14);
+      end
+    join
+    if (response != AHB_ERROR) begin
+      fail($sformatf("STATUS read pending at core reset answered %s", response.name()));
+    end
+
+    // a fresh strip runs after the reset
+    wait_core_side();
+    vectors[0] = new(300);
+    queue_vector(vectors[0]);
+    strip = new_strip(vectors[0], 300, 1, 60);
+    queue_strip(strip);
+    expect_idle();
+  endtask
+
+  // Committed strips finish across a fabric reset, an uncommitted index is lost
+  task automatic run_fabric_reset();
+    gemv_vector    vector;
+    gemv_strip     strips [3];
+    index_job      job;
+    ahb_request_t  requests [$];
+    ahb_response_t responses [$];
+    logic [31:0]   data [$];
+    logic [31:0]   value;
+    ahb_response_t response;
+
+    vector = new(1024);
+    queue_vector(vector);
+    strips[0] = new_strip(vector, 1024, 0, 60);
+    strips[1] = new_strip(vector, 1024, 0, 60);
+    strips[2] = new_strip(vector, 1024, 1, 60);
+    queue_strip(strips[0]);
+    queue_strip(strips[1]);
+    queue_results(strips[2]);
+    queue_weights(strips[2]);
+    wait_loader();
+
+    // the third index is cut by the reset before its commit
+    for (int w = 0; w < INDEX_WORDS; w++) begin
+      requests.push_back(ahb_request(1, index_address(strips[2].half, w), strips[2].index_word(w)));
+    end
+    wait_writable(strips[2].half);
+    fork
+      ahb_run(requests, responses, data);
+      begin
+        wait_fabric_cycles(30);
+        pulse_fabric_reset(10);
+      end
+    join
+    if (responses[INDEX_WORDS - 1] != AHB_ABORTED) begin
+      fail("index write was not cut by the fabric reset");
+    end
+    if (strips_checked >= 2) begin
+      fail("fabric reset did not land in mid-strip");
+    end
+
+    // first access after the reset, by a master that was reset too
+    wait_fabric_open();
+    ahb_read(CONFIG, value, response);
+    check_first_access("CONFIG read");
+    if (response != AHB_OKAY || value[7:0] !== 8'h42) begin
+      fail($sformatf("CONFIG read in the first cycle after fabric reset: %s %h", response.name(), value));
+    end
+    read_register(HALF_STATE, value);
+    if (value[strips[2].half] !== 1'b1) begin
+      fail($sformatf("HALF_STATE %h: the uncommitted half is not writable after fabric reset", value));
+    end
+    job = queue_index(strips[2]);
+    job.all_words = 1;
+    expect_idle();
+
+    // reset while a handshake is pending, then a handshake access at once
+    fork
+      ahb_read(STATUS, value, response);
+      begin
+        @(negedge ahb_hreadyout);
+        pulse_fabric_reset(10);
+      end
+    join
+    if (response != AHB_ABORTED) begin
+      fail($sformatf("STATUS read cut by fabric reset answered %s", response.name()));
+    end
+    wait_fabric_open();
+    ahb_read(STATUS, value, response);
+    check_first_access("STATUS read");
+    if (response != AHB_OKAY || value[7:0] !== {1'(next_half), 7'b000_0001}) begin
+      fail($sformatf("STATUS read in the first cycle after fabric reset: %s %h", response.name(), value));
+    end
+
+    // engine still works
+    vector = new(200);
+    queue_vector(vector);
+    strips[0] = new_strip(vector, 200, 1, 80);
+    queue_strip(strips[0]);
+    expect_idle();
+  endtask
+
+  // Writes and commits to busy halves, a commit behind reversed words
+  task automatic run_index_busy();
+    gemv_vector  vectors [2];
+    gemv_strip   strips [$];
+    gemv_strip   strip;
+    index_job    job;
+    logic [31:0] state;
+
+    // register map errors
+    expect_error(1, CONFIG, 32'h1);
+    expect_error(1, STATUS, 32'h1);
+    expect_error(1, HALF_STATE, 32'h1);
+    expect_error(1, BIST_STATUS, 32'h1);
+    expect_error(0, COMMIT);
+    expect_error(0, BIST_CTRL);
+    expect_error(0, INDEX_BASE + 12'h010);
+    expect_error(0, 12'h600);
+    expect_error(0, 12'h020);
+    expect_error(1, 12'h200, 32'h1);
+    expect_error(0, STATUS, '0, 3'd1);
+    expect_error(0, STATUS + 12'h2);
+    expect_error(1, INDEX_BASE + 12'h1, 32'h0);
+    expect_error(1, INDEX_BASE, '0, 3'd0);
+    expect_error(1, COMMIT, 32'h0000_0000);
+    expect_error(1, COMMIT, 32'h0000_1001);
+    expect_register(HALF_STATE, 32'h3, 32'h3);
+    expect_register(W0_STRIPS, 32'h0, 32'hFFFF);
+    expect_register(STATUS, 32'h01, 32'hFF);
+
+    // nearly empty strips keep the walkers reading the index
+    vectors[0] = new(4096);
+    queue_vector(vectors[0]);
+    for (int s = 0; s < 5; s++) begin
+      strip = new_strip(vectors[0], 4096, s == 4, 1);
+      job = queue_index(strip);
+      job.descending = 1;
+      queue_results(strip);
+      queue_weights(strip);
+      strips.push_back(strip);
+    end
+
+    // right after a commit its half refuses words and commits
+    while (commits_done < 2) begin
+      @(posedge fabric_clk);
+    end
+    read_register(HALF_STATE, state);
+    if (state[strips[1].half] !== 1'b0) begin
+      fail($sformatf("HALF_STATE %h just after the commit of half %0d", state, strips[1].half));
+    end
+    expect_error(1, index_address(strips[1].half, 3), 32'h0);
+    expect_error(1, COMMIT, commit_word(strips[1]));
+    expect_idle();
+
+    // commit to the half that is not next: the strips still run in half order
+    vectors[1] = new(640);
+    queue_vector(vectors[1]);
+    strips = {};
+    strips.push_back(new_strip(vectors[1], 640, 0, 50));
+    strips.push_back(new_strip(vectors[1], 640, 1, 50));
+    void'(queue_index(strips[1]));
+    wait_loader();
+    wait_vectors(2);
+    wait_core_cycles(300);
+
+    // next half waits, the other is ready, and so is the second buffer
+    expect_register(STATUS, {24'd0, 1'(strips[0].half), 1'b0, 2'b10, 2'(1 << strips[1].half), 2'b00}, 32'hFF);
+    if (strips_checked != strips_expected) begin
+      fail("a strip ran from the half that was not next");
+    end
+
+    // The missing commit completes both, and the next commit names the first
+    // half again. Weights are held back so that both halves stay in use.
+    void'(queue_index(strips[0]));
+    wait_loader();
+    expect_halves(2'b11, {1'(strips[0].half), 7'b000_1100}, 8'h8C);
+    foreach (strips[s]) begin
+      queue_results(strips[s]);
+      queue_weights(strips[s]);
+    end
+    expect_idle();
+
+    // in-order commits, held by a missing vector
+    vectors[0] = new(100);
+    strips = {};
+    strips.push_back(new_strip(vectors[0], 100, 0, 50));
+    strips.push_back(new_strip(vectors[0], 100, 1, 50));
+    void'(queue_index(strips[0]));
+    wait_loader();
+    expect_halves(2'(1 << strips[0].half), {1'(strips[1].half), 3'b000, 2'(1 << strips[0].half), 2'b00}, 8'hFF);
+    void'(queue_index(strips[1]));
+    wait_loader();
+    expect_halves(2'b11, {1'(strips[0].half), 7'b000_1100}, 8'hFF);
+    queue_vector(vectors[0]);
+    foreach (strips[s]) begin
+      queue_results(strips[s]);
+      queue_weights(strips[s]);
+    end
+    expect_idle();
+  endtask
+
+  task automatic run_bist();
+    gemv_vector    vector;
+    gemv_strip     strip;
+    logic [31:0]   value;
+    logic [31:0]   status;
+    ahb_response_t response;
+    ahb_request_t  requests [$];
+    ahb_response_t responses [$];
+    logic [31:0]   data [$];
+    longint        start_cycle;
+    int            polls;
+
+    // a start right behind an index word finds the FIFO in use
+    requests = {ahb_request(1, index_address(0, 0), 32'h0), ahb_request(1, BIST_CTRL, 32'h1)};
+    ahb_run(requests, responses, data);
+    if (responses[0] != AHB_OKAY || responses[1] != AHB_ERROR) begin
+      fail($sformatf("index word and BIST start answered %s and %s", responses[0].name(), responses[1].name()));
+    end
+
+    // a start in mid-strip is refused
+    expect_register(BIST_STATUS, 32'h0, 32'hC000_0000);
+    vector = new(1024);
+    queue_vector(vector);
+    strip = new_strip(vector, 1024, 1, 70);
+    queue_strip(strip);
+    while (weight_beats[0] < 100) begin
+      @(posedge core_clk);
+    end
+    expect_error(1, BIST_CTRL, 32'h1);
+    expect_idle();
+
+    // a write without the start bit does nothing
+    ahb_write(BIST_CTRL, 32'h0, response);
+    expect_register(BIST_STATUS, 32'h0, 32'hC000_0000);
+
+    // idle start
+    ahb_write(BIST_CTRL, 32'h1, response);
+    if (response != AHB_OKAY) begin
+      fail($sformatf("BIST start while idle answered %s", response.name()));
+    end
+    read_register(BIST_STATUS, value);
+    if (value[31:30] !== 2'b01) begin
+      fail($sformatf("BIST_STATUS %h just after the start", value));
+    end
+    start_cycle = core_cycle;
+    expect_register(HALF_STATE, 32'h0, 32'h3);
+    expect_error(1, index_address(0, 0), 32'h0);
+    expect_error(1, BIST_CTRL, 32'h1);
+
+    // every stream offers data while it runs
+    next_half = 0;
+    vector = new(800);
+    queue_vector(vector);
+    strip = new_strip(vector, 800, 1, 60);
+    queue_results(strip);
+    queue_weights(strip);
+    polls = 0;
+    do begin
+      wait_fabric_cycles(40);
+      read_register(STATUS, status);
+      read_register(BIST_STATUS, value);
+      if (!value[31]) begin
+        if (!status[1]) begin
+          fail($sformatf("STATUS %h while BIST runs", status));
+        end
+        if (last_ready_cycle >= start_cycle && last_ready_cycle < core_cycle - 10) begin
+          fail($sformatf("a stream was ready in cycle %0d while BIST ran", last_ready_cycle));
+        end
+      end
+      polls++;
+    end while (!value[31] && polls < 200);
+    if (value[31:30] !== 2'b10 || value[18:0] !== '0) begin
+      fail($sformatf("BIST_STATUS %h at the end", value));
+    end
+    expect_register(STATUS, 32'h0, 32'h80);
+
+    // engine works after the run
+    void'(queue_index(strip));
+    expect_idle();
+  endtask
+
+  // Weights of the whole run arrive before x and the index, so the rings fill
+  task automatic run_prefetch();
+    gemv_vector vectors [2];
+    gemv_strip  strips [2];
+    longint     start_cycle;
+    longint     vector_cycle;
+    real        interval;
+
+    // the second strip sums to 2^26 in every row
+    vectors[0] = new(MAX_LENGTH);
+    vectors[1] = new(MAX_LENGTH, 0, 1);
+    foreach (strips[s]) begin
+      strips[s] = new_strip(vectors[s], MAX_LENGTH, 1);
+      if (s == 1) begin
+        strips[s].kind = WEIGHTS_MOST_NEGATIVE;
+      end
+      queue_weights(strips[s]);
+      queue_results(strips[s]);
+    end
+    while (weight_beats[0] < 512 || weight_beats[1] < 512) begin
+      @(posedge core_clk);
+    end
+    wait_core_cycles(200);
+    if (weight_beats[0] != 512 || weight_beats[1] != 512) begin
+      fail($sformatf("%0d and %0d beats accepted before any tile was read, credits are 512",
+                     weight_beats[0], weight_beats[1]));
+    end
+
+    queue_vector(vectors[0]);
+    queue_vector(vectors[1]);
+    foreach (strips[s]) begin
+      void'(queue_index(strips[s]));
+    end
+    // The walkers can start once the first vector and commit are in. The
+    // commit still crosses the index FIFO, so this start is a few cycles early.
+    wait_vectors(1);
+    vector_cycle = last_vector_cycle;
+    while (commits_done < 1) begin
+      @(posedge core_clk);
+    end
+    start_cycle = (vector_cycle > first_commit_cycle) ? vector_cycle : first_commit_cycle;
+    wait_results();
+    interval = 4.0 * real'(last_result_cycle - start_cycle) / real'(tiles_sent);
+    print_interval("prefetch_tile_interval", start_cycle, tiles_sent);
+    if (interval > TILE_GOAL) begin
+      fail($sformatf("tile interval %0.3f with full rings, above %0.1f", interval, TILE_GOAL));
+    end
+    expect_idle();
+  endtask
+
+  // Shift mode with random chain data. Each chain must return its scan_in
+  // stream on scan_out after a fixed number of shifts, its length, which is
+  // found from the stream because it differs between RTL and netlists.
+  task automatic run_scan();
+    localparam int WINDOW = 64;
+    localparam int LIMIT  = 6000;
+    bit   sent     [SCAN_CHAINS][$];
+    logic seen     [SCAN_CHAINS][$];
+    int   delay    [SCAN_CHAINS];
+    int   verified [SCAN_CHAINS];
+    int   locked;
+    int   shortest;
+    int   longest;
+
+    core_rst_n           = 1'b1;
+    fabric_rst_n         = 1'b1;
+    result_ready_percent = 0;
+    ahb_idle();
+    ahb_hwdata = '0;
+    foreach (delay[c]) begin
+      delay[c]    = -1;
+      verified[c] = 0;
+    end
+    locked = 0;
+
+    // scan_in moves half a cycle after phase 0 captures, and scan_out is
+    // sampled just before phase 3 launches
+    scan_shift = 1'b1;
+    for (int n = 0; n < LIMIT && locked < SCAN_CHAINS; n++) begin
+      #(TEST_PERIOD / 2.0);
+      for (int c = 0; c < SCAN_CHAINS; c++) begin
+        sent[c].push_back(1'($urandom));
+        scan_data[c] = sent[c][n];
+      end
+      #(TEST_PERIOD * 0.24);
+      locked = 0;
+      for (int c = 0; c < SCAN_CHAINS; c++) begin
+        seen[c].push_back(scan_out[c]);
+        if (delay[c] < 0 && n >= WINDOW - 1) begin
+          int candidate;
+          bit match;
+          candidate = n - WINDOW + 1;
+          match     = 1;
+          for (int j = 0; j < WINDOW; j++) begin
+            if (seen[c][candidate + j] !== logic'(sent[c][j])) begin
+              match = 0;
+              break;
+            end
+          end
+          if (match) begin
+            delay[c] = candidate;
+          end
+        end else if (delay[c] >= 0) begin
+          if (seen[c][n] !== logic'(sent[c][n - delay[c]])) begin
+            fail($sformatf("chain %0d: shift %0d gave %b, expected bit %0d of scan_in, %b",
+                           c, n, seen[c][n], n - delay[c], sent[c][n - delay[c]]));
+          end
+          verified[c]++;
+        end
+        if (delay[c] >= 0 && verified[c] >= WINDOW) begin
+          locked++;
+        end
+      end
+      #(TEST_PERIOD * 0.26);
+    end
+
+    shortest = LIMIT;
+    longest  = 0;
+    foreach (delay[c]) begin
+      if (delay[c] < 0) begin
+        fail($sformatf("chain %0d: scan_in stream not seen on scan_out within %0d shifts", c, LIMIT));
+      end else begin
+        shortest = (delay[c] < shortest) ? delay[c] : shortest;
+        longest  = (delay[c] > longest) ? delay[c] : longest;
+      end
+    end
+    $display("scan: %0d chains, %0d to %0d shifts from scan_in to scan_out", SCAN_CHAINS, shortest, longest);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    longint watchdog_ns;
+
+    errors               = 0;
+    posted_waits         = 0;
+    protocol_armed       = 0;
+    core_reset_edges     = 0;
+    fabric_reset_edges   = 0;
+    core_reset_count     = 0;
+    commits_done         = 0;
+    strips_expected      = 0;
+    strips_checked       = 0;
+    tiles_sent           = 0;
+    vectors_accepted     = 0;
+    last_ready_cycle     = -1;
+    weight_noise         = '{0, 0};
+    vector_noise         = 0;
+    scan_shift           = 1'b0;
+    scan_data            = '0;
+    first_weight_cycle   = -1;
+    first_commit_cycle   = -1;
+    last_result_cycle    = -1;
+    last_vector_cycle    = -1;
+    weight_valid_percent = '{100, 100};
+    weight_beats         = '{0, 0};
+    weight_strips        = '{0, 0};
+    vector_valid_percent = 100;
+    result_ready_percent = 100;
+    result_stall_cycles  = 0;
+    keep_noise           = 0;
+    empty_beat_percent   = 0;
+    strip_count          = 0;
+    next_half            = 0;
+    ahb_busy             = 0;
+    loader_busy          = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+
+    case (test_name)
+      "workload":     watchdog_ns = 60_000;
+      "prefetch":     watchdog_ns = 40_000;
+      "scan":         watchdog_ns = 70_000;
+      default:        watchdog_ns = 30_000;
+    endcase
+    fork
+      begin
+        #(real'(watchdog_ns));
+        fail($sformatf("watchdog after %0d ns", watchdog_ns));
+        $finish;
+      end
+    join_none
+
+    if (test_name != "scan") begin
+      start_engine();
+    end
+    case (test_name)
+      "workload":     run_workload();
+      "sparse":       run_sparse();
+      "lanes":        run_lanes();
+      "short_vector": run_short_vector();
+      "stalls":       run_stalls();
+      "core_reset":   run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "index_busy":   run_index_busy();
+      "bist":         run_bist();
+      "prefetch":     run_prefetch();
+      "scan":         run_scan();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_core_cycles(20);
+    $display("%s: %0d strips checked, %0d core cycles, %0d posted write waits", test_name, strips_checked,
+             core_cycle, posted_waits);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
