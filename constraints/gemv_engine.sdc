@@ -1,0 +1,155 @@
+# ============================================================================
+# gemv_engine.sdc : top constraints for modes func, shift and capture
+# ============================================================================
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift capture}} {
+    error "gemv_engine.sdc: mode '$mode' is none of func, shift, capture"
+}
+set here [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# Each mode creates the clocks that run in it and holds the others low. The
+# clock muxes are built free of hazards, with a term that passes either clock
+# whatever test_mode holds, so only the idle clocks' case analysis keeps them
+# from the other mode's registers.
+if {$mode eq "func"} {
+    create_clock -name core_clk   -period 1111 [get_ports core_clk]
+    create_clock -name fabric_clk -period 1600 [get_ports fabric_clk]
+
+    # The tester holds the test clocks low in func
+    set_case_analysis 0 [get_ports {test_clk0 test_clk1 test_clk2 test_clk3}]
+} else {
+    foreach phase {0 1 2 3} {
+        set rise [expr {2500 * $phase}]
+        create_clock -name test_clk$phase -period 10000 \
+            -waveform [list $rise [expr {$rise + 5000}]] [get_ports test_clk$phase]
+    }
+
+    # The tester holds the functional clocks low in shift and capture
+    set_case_analysis 0 [get_ports {core_clk fabric_clk}]
+}
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+
+# test_mode selects the clock muxes and scan_en the scan path, both static within a mode
+set_case_analysis [expr {$mode ne "func"}]  [get_ports test_mode]
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Margins, drivers and loads
+# ----------------------------------------------------------------------------
+
+source [file join $here common.sdc]
+
+# The memory macros have a typical view only, so their arcs take 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# In shift and capture the tester drives the functional ports on test_clk0,
+# which then clocks all top logic. These ports and scan_in take 40% of the
+# test period each way (4000 ps), far above any path at 100 MHz. scan_out
+# counts from test_clk3, because partition 3 launches it: 2000 ps leaves that
+# path 8 ns, the partition's own 7 ns and the top's wire. In func the scan
+# ports carry nothing that is captured, and take 40% of the period (444 ps).
+if {$mode eq "func"} {
+    set core        [at_mean_arrival core_clk]
+    set fabric      [at_mean_arrival fabric_clk]
+    set scan_launch $core
+    set budget      [dict create weight 600 vector 450 result 450 ahb 700 scan_in 444 scan_out 444]
+} else {
+    set core        [at_mean_arrival test_clk0]
+    set fabric      $core
+    set scan_launch [at_mean_arrival test_clk3]
+    set budget      [dict create weight 4000 vector 4000 result 4000 ahb 4000 scan_in 4000 scan_out 2000]
+}
+
+# Weight streams
+set weight_in  [get_ports {w0_tdata* w0_tkeep* w0_tvalid w0_tlast w1_tdata* w1_tkeep* w1_tvalid w1_tlast}]
+set weight_out [get_ports {w0_tready w1_tready}]
+set_input_delay  {*}$core -max [dict get $budget weight] $weight_in
+set_input_delay  {*}$core -min 0                         $weight_in
+set_output_delay {*}$core -max [dict get $budget weight] $weight_out
+set_output_delay {*}$core -min 0                         $weight_out
+
+# Vector stream
+set vector_in  [get_ports {vec_tdata* vec_tvalid vec_tlast}]
+set_input_delay  {*}$core -max [dict get $budget vector] $vector_in
+set_input_delay  {*}$core -min 0                         $vector_in
+set_output_delay {*}$core -max [dict get $budget vector] [get_ports vec_tready]
+set_output_delay {*}$core -min 0                         [get_ports vec_tready]
+
+# Result stream
+set result_out [get_ports {res_tdata* res_tvalid res_tlast}]
+set_input_delay  {*}$core -max [dict get $budget result] [get_ports res_tready]
+set_input_delay  {*}$core -min 0                         [get_ports res_tready]
+set_output_delay {*}$core -max [dict get $budget result] $result_out
+set_output_delay {*}$core -min 0                         $result_out
+
+# AHB-Lite slave
+set ahb_in  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_input_delay  {*}$fabric -max [dict get $budget ahb] $ahb_in
+set_input_delay  {*}$fabric -min 0                      $ahb_in
+set_output_delay {*}$fabric -max [dict get $budget ahb] $ahb_out
+set_output_delay {*}$fabric -min 0                      $ahb_out
+
+# Scan
+set scan_in [get_ports {scan_in* scan_en test_mode}]
+set_input_delay  {*}$core        -max [dict get $budget scan_in]  $scan_in
+set_input_delay  {*}$core        -min 0                           $scan_in
+set_output_delay {*}$scan_launch -max [dict get $budget scan_out] [get_ports scan_out*]
+set_output_delay {*}$scan_launch -min 0                           [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# core_rst_n and fabric_rst_n are asynchronous and enter only reset
+# synchronizers, in both domains. Their wires are bounded to one core period,
+# so that an assertion reaches every synchronizer within one cycle.
+set_max_delay  -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] 1111
+set_false_path -hold                 -from [get_ports {core_rst_n fabric_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Fabric and core crossings
+# ----------------------------------------------------------------------------
+
+# fabric_clk and core_clk are asynchronous. Every path between them ends on a
+# synchronizer first stage (Gray pointers, request, acknowledge) or on data
+# that a synchronized pointer or acknowledge qualifies, so only its delay is
+# bounded. One core period keeps the bits of a Gray pointer within one step of
+# each other at either receiving clock.
+if {$mode eq "func"} {
+    set_max_delay  -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]   1111
+    set_max_delay  -ignore_clock_latency -from [get_clocks core_clk]   -to [get_clocks fabric_clk] 1111
+    set_false_path -hold                 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+    set_false_path -hold                 -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
+}
+
+# ----------------------------------------------------------------------------
+# Scan paths in func
+# ----------------------------------------------------------------------------
+
+# In func scan_en is held at 0 by the case analysis above, so every scan flop
+# in the partitions takes its D input and no value that reaches a partition's
+# scan_in is ever captured. The lockup latch ahead of each scan_in opens on
+# the falling edge, which would otherwise time this unused hop in half a
+# core period across the die. Shift and capture time these paths in full.
+if {$mode eq "func"} {
+    set_false_path -to [get_pins {u_part*/scan_in*}]
+}

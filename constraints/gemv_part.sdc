@@ -1,0 +1,110 @@
+# ============================================================================
+# gemv_part.sdc : partition constraints for modes func, shift and capture
+# ============================================================================
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift capture}} {
+    error "gemv_part.sdc: mode '$mode' is none of func, shift, capture"
+}
+set here [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+# The top muxes its test clock of this partition's phase onto clk in test mode
+if {$mode eq "func"} {
+    create_clock -name core_clk -period 1111  [get_ports clk]
+    set clock core_clk
+} else {
+    create_clock -name test_clk -period 10000 [get_ports clk]
+    set clock test_clk
+}
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+
+# test_mode and scan_en are static within a mode
+set_case_analysis [expr {$mode ne "func"}]  [get_ports test_mode]
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Margins, drivers and loads
+# ----------------------------------------------------------------------------
+
+source [file join $here common.sdc]
+
+# fakeram_256x128 has a typical view only, so its arcs take 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every port runs between a top register and a partition register, with no
+# top logic in between. In func an input comes from the top output register
+# at the partition edge, which needs its clock-to-output and a short wire:
+# 40% of the period (444 ps), leaving 632 ps after uncertainty for the input
+# stage. An output goes to a top register that may lie across the die
+# (credits to the weight ports, rows to the result merge): 60% (667 ps),
+# leaving 409 ps to launch it from a partition register.
+#
+# In shift and capture the four partitions run 2.5 ns apart. The tightest
+# transfers with the top then get 2.5 ns (top phase 0 into partition 1,
+# partition 3 into top phase 0), so every port takes 7.5 ns of phase offset
+# and 0.5 ns for the top register and wire: 8000 ps, leaving 2 ns inside.
+#
+# In shift, scan_in comes from a lockup latch that opens on the falling edge
+# of the phase before (2.5 ns after this partition's edge; 5 ns for partition
+# 0, whose latch runs on the top's phase). With the latch and a wire that is
+# 6000 ps. scan_out goes to a lockup latch that closes on this partition's
+# next edge: 3000 ps covers its wire and setup, and leaves the feedthrough of
+# unstitched chains 1 ns. In func the scan ports carry nothing that is
+# captured, and take 40% of the period (444 ps) each way, which leaves that
+# feedthrough 188 ps.
+set input_max    [dict get {func 444 shift 8000 capture 8000} $mode]
+set output_max   [dict get {func 667 shift 8000 capture 8000} $mode]
+set scan_in_max  [dict get {func 444 shift 6000 capture 6000} $mode]
+set scan_out_max [dict get {func 444 shift 3000 capture 3000} $mode]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $clock]
+
+# Reset
+set_input_delay  {*}$outside -max $input_max    [get_ports rst_n]
+set_input_delay  {*}$outside -min 0             [get_ports rst_n]
+
+# Weight lane
+set_input_delay  {*}$outside -max $input_max    [get_ports {wt_valid wt_data*}]
+set_input_delay  {*}$outside -min 0             [get_ports {wt_valid wt_data*}]
+set_output_delay {*}$outside -max $output_max   [get_ports wt_credit]
+set_output_delay {*}$outside -min 0             [get_ports wt_credit]
+
+# Descriptors
+set_input_delay  {*}$outside -max $input_max    [get_ports {desc_valid desc_mask* desc_x* desc_last}]
+set_input_delay  {*}$outside -min 0             [get_ports {desc_valid desc_mask* desc_x* desc_last}]
+set_output_delay {*}$outside -max $output_max   [get_ports desc_credit]
+set_output_delay {*}$outside -min 0             [get_ports desc_credit]
+
+# Result rows
+set_input_delay  {*}$outside -max $input_max    [get_ports res_credit]
+set_input_delay  {*}$outside -min 0             [get_ports res_credit]
+set_output_delay {*}$outside -max $output_max   [get_ports {res_valid res_data*}]
+set_output_delay {*}$outside -min 0             [get_ports {res_valid res_data*}]
+
+# Memory test
+set_input_delay  {*}$outside -max $input_max    [get_ports bist_start]
+set_input_delay  {*}$outside -min 0             [get_ports bist_start]
+set_output_delay {*}$outside -max $output_max   [get_ports {bist_busy bist_done bist_fail*}]
+set_output_delay {*}$outside -min 0             [get_ports {bist_busy bist_done bist_fail*}]
+
+# Scan
+set_input_delay  {*}$outside -max $scan_in_max  [get_ports {scan_in* scan_en test_mode}]
+set_input_delay  {*}$outside -min 0             [get_ports {scan_in* scan_en test_mode}]
+set_output_delay {*}$outside -max $scan_out_max [get_ports scan_out*]
+set_output_delay {*}$outside -min 0             [get_ports scan_out*]

@@ -1,0 +1,98 @@
+{
+  "top": "gemv_engine",
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/part/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "test_clk0",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "test_clk1",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "test_clk2",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "test_clk3",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gemv_tb",
+    "files": [
+      "tb/gemv_model.sv",
+      "tb/gemv_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=sparse",
+      "+test=lanes",
+      "+test=short_vector",
+      "+test=stalls",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=index_busy",
+      "+test=bist",
+      "+test=prefetch",
+      "+test=scan"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/gemv_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "gemv_part"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/gemv_engine.cfg.tcl",
+    "sdc": [
+      "constraints/gemv_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_interval",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

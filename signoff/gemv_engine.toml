@@ -1,0 +1,149 @@
+# ============================================================================
+# gemv_engine.toml : sign-off configuration of the engine's top level
+# ============================================================================
+
+include = "signoff/gemv_engine.limits.toml"
+design  = "designs/gemv_engine.json"
+
+# The tester's four phases keep fixed offsets of 2.5 ns
+related_clocks = [["test_clk0", "test_clk1", "test_clk2", "test_clk3"]]
+
+# Folder of the partition's abstract and timing views. An early run before
+# they exist points it at a folder without them (-D part_views=build/syn/gemv_engine),
+# and then takes the partition's ports from its RTL.
+[vars]
+part_views = "build/gemv_part"
+
+[files]
+synth = "build/syn/gemv_engine/synth.v"
+def   = "build/gemv_engine/final.def"
+gds   = "build/gemv_engine/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# constraints/gemv_engine.sdc reads SIGNOFF_MODE, which sign-off sets per mode
+[[mode]]
+name = "func"
+sdc  = ["constraints/gemv_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gemv_engine.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/gemv_engine.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "gemv_part"
+lef  = "$part_views/gemv_part.lef"
+gds  = "$part_views/final.gds"
+lib  = { slow = "$part_views/gemv_part_slow.lib", typical = "$part_views/gemv_part_typical.lib", fast = "$part_views/gemv_part_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The specification binds the functional ports in func. The test modes and
+# the scan ports take the budgets derived in constraints/gemv_engine.sdc.
+[[timing.port]]
+name      = ["scan_in*", "scan_en", "test_mode", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift", "capture"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "raw resets, each released through a reset_sync in every domain that uses it"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["shift", "capture"]
+reason = "test_mode holds every synchronized reset inactive, so a raw reset reaches only the first stages of its synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_index_fifo.write_gray*", "*u_index_fifo.read_gray*"]
+modes  = ["func"]
+reason = "Gray-coded pointers of the index FIFO, one bit changing per step"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_index_fifo.memory*"]
+modes  = ["func"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+# The handshake fields come before the request, whose name they share
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_ahb_slave.request_register*", "*u_ahb_slave.request_start*", "*u_core_handshake.response*"]
+modes  = ["func"]
+reason = "handshake fields, held from the request until the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_ahb_slave.request*", "*u_core_handshake.acknowledge*"]
+modes  = ["func"]
+reason = "four-phase request and acknowledge of the register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*half_blocked*"]
+modes  = ["func"]
+reason = "index half in use, a level that the core side holds for at least 4 core cycles"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["*u_latch"]
+reason = "lockup latches between scan phases, one for each chain at each partition boundary"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "single and burst transfers are served alike, protection is not used, and htrans[1] alone marks a transfer"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's chain segments are stitched after global placement, between scan_in and the first lockup latch"

@@ -1,0 +1,91 @@
+# ============================================================================
+# gemv_part.toml : sign-off configuration of the hardened partition
+# ============================================================================
+
+include = "signoff/gemv_part.limits.toml"
+design  = "designs/gemv_part.json"
+
+[files]
+synth = "build/syn/gemv_part/synth.v"
+def   = "build/gemv_part/final.def"
+gds   = "build/gemv_part/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# constraints/gemv_part.sdc reads SIGNOFF_MODE, which sign-off sets per mode
+[[mode]]
+name = "func"
+sdc  = ["constraints/gemv_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gemv_part.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/gemv_part.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+# Only the top holds the index memory, but the top's testbench, in which the
+# partition is tested, simulates it.
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Derived in constraints/gemv_part.sdc from the top registers at each port.
+# The scan entries come first, since the first entry that names a port binds.
+[[timing.port]]
+name      = ["scan_in*", "scan_en", "test_mode", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.667]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_en", "test_mode"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 6.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift", "capture"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after global placement; until then the RTL feeds scan_in straight to scan_out"
