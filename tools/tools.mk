@@ -1,0 +1,16 @@
+# ============================================================================
+# tools.mk : commands of the synthesis, layout and checking tools
+# ============================================================================
+
+# Synthesis, by the synthesis script with the level as its argument
+SYNTH_RUN    = gatesyn tools/synth.tcl
+
+# Place and route, running one Tcl stage script to its end
+PNR_RUN      = laypnr -exit
+
+# Simulation and equivalence
+SIMULATE     = poppy
+EQUIVALENCE  = eqcheck
+
+# Reports that only the layout tool has, sourced at the end of placement
+export REPORT_HOOK = tools/hooks/place_reports.tcl
