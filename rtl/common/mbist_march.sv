@@ -19,7 +19,7 @@ module mbist_march #(
   input  logic [MEMS-1:0][WIDTH-1:0] mem_rdata
 );
 
-  // elements: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+  // March C- up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   logic                    issuing;

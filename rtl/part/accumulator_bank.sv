@@ -37,8 +37,8 @@ module accumulator_bank
 
   // read and add per port
   // The loop is read, then add and write, so a row must not come back
-  // within two cycles. Every row returns at most once in eight cycles (one
-  // tile), so no bypass is needed.
+  // within two cycles. A row returns at most once a tile (eight cycles or
+  // more), so no bypass is needed.
   for (genvar k = 0; k < DOT_ROWS; k++) begin : g_port
     logic [PORT_ROWS-1:0][ACC_WIDTH-1:0] port_value;
     logic [PORT_ROWS-1:0]                port_fresh;

@@ -67,8 +67,9 @@ module bank_arbiter
   assign tile_ready = (write_pointer[BEAT_BITS:3] != read_pointer[BEAT_BITS:3]);
 
   // pair arbitration
-  // The reader has priority on a shared pair unless four beats already wait,
-  // then the write goes and the read retries next cycle on the other pair.
+  // The reader has priority on a shared pair. When four beats already wait,
+  // the write goes and the read retries next cycle, when the writer has moved
+  // to the other pair.
   assign read_wanted = read_request & tile_ready & !bist_active;
   assign same_pair   = (write_pair == read_pair);
   assign read_grant  = read_wanted & !(write_full & same_pair);

@@ -52,11 +52,11 @@ module tile_sequencer (
   assign read_request = (pending != 4'd0) & read_ready;
   assign tile_done    = read_grant & (read_beat == 3'd7);
 
-  // A column without live rows can only come from a malformed stream; it is
-  // dropped so the FIFO cannot stall on it.
+  // A column without live rows can only come from a malformed stream. It is
+  // dropped so that the FIFO cannot stall on it.
   assign empty_column = head_valid & !head_last & (pending == 4'd0);
 
-  // strip end: copy once every earlier update has retired
+  // strip end after the last update retires
   assign strip_copy = head_valid & head_last & (pending == 4'd0) & !pipeline_busy & !result_full;
 
   assign head_pop = (tile_done & !more_tiles & !head_last) | empty_column | strip_copy;
