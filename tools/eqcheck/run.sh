@@ -2,7 +2,9 @@
 # ============================================================================
 # run.sh : eqcheck proof of a synthesized netlist against its RTL
 # ============================================================================
-# Run from the project root:  tools/eqcheck/run.sh [LEVEL] [BUDGET_SECONDS]
+# Run from the project root:  tools/eqcheck/run.sh [LEVEL] [BUDGET_SECONDS] [NETLIST]
+# NETLIST defaults to the synthesized one; a layout netlist with stitched
+# chains is compared in functional mode, with its scan outputs taken off.
 # Exits 0 only on a proof. eqcheck's own codes pass through (1 not equal,
 # 2 no answer, 3 to 5 refused or not run), a missing input gives 6, and
 # going past the budget by two minutes gives 124.
@@ -11,6 +13,7 @@ set -eu
 
 level=${1:-gemv_part}
 budget=${2:-1800}
+netlist=${3:-build/syn/$level/synth.v}
 job=tools/eqcheck/$level.yaml
 
 fail() {
@@ -19,7 +22,7 @@ fail() {
 }
 
 [ -f "$job" ] || fail "no job template $job"
-[ -f build/syn/$level/synth.v ] || fail "no netlist build/syn/$level/synth.v"
+[ -f "$netlist" ] || fail "no netlist $netlist"
 [ -d build/syn/$level/stages ] || fail "no stages folder build/syn/$level/stages"
 command -v eqcheck >/dev/null || fail "eqcheck is not installed"
 command -v gatesyn >/dev/null || fail "gatesyn is not installed"
@@ -27,7 +30,7 @@ command -v gatesyn >/dev/null || fail "gatesyn is not installed"
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below.
 syn=$(realpath build/syn/$level)
-work=$syn/eqcheck
+work=$syn/eqcheck$( [ "$netlist" = build/syn/$level/synth.v ] || echo _$(basename "$netlist" .v) )
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -67,7 +70,7 @@ gatesyn ref --top "$level" $lib_flags $ref_flags --threads 4 \
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" $sources
 
 # Netlist copy
-python3 - "$syn/synth.v" "$work/in/net.v" "$level" <<'EOF'
+python3 - "$netlist" "$work/in/net.v" "$level" <<'EOF'
 import re
 import sys
 
