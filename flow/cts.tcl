@@ -1,0 +1,123 @@
+# ============================================================================
+# cts.tcl : clock trees, macro clocks and timing repair
+# ============================================================================
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report_stage.tcl]
+
+read_db $results/4_place.odb
+source [file join [file dirname [info script]] place_settings.tcl]
+set block [ord::get_db_block]
+
+# Delay cells
+# The placement stages bar every cell of fractional drive. Its delay
+# buffers are freed for hold repair, which would otherwise string several
+# plain buffers on each late-clocked input.
+unset_dont_use [get_lib_cells */$config(hold_cells)]
+
+# Clock wires
+set_wire_rc -clock -layer $config(clock_rc_layer)
+
+# Memory clock pins
+# The tree builder would give the memories a tree of their own, clocked
+# well before the registers. Their clock pins are taken off the clock
+# net here and joined to the nearest leaf of the register tree below.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $config(tree_memories)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+      lappend memory_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "memory clock pins off the tree: [llength $memory_clocks]"
+
+# Clock trees
+clock_tree_synthesis \
+  -buf_list $config(clock_buffers) \
+  -root_buf $config(clock_root) \
+  -max_skew $config(clock_skew)
+
+# Memory clocks on the register tree
+# A leaf is a net that a tree buffer drives and that feeds no further
+# buffer. Each memory takes the leaf under its own clock net whose driver
+# stands nearest to its clock pin. A memory clock pin loads as much as a
+# whole cluster of registers, so that leaf's driver is made the strongest
+# tree cell, to keep the registers beside it within the slew limit.
+proc tree_leaves {net} {
+  set leaves {}
+  set todo [list $net]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo current]
+    set inner 0
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend todo [$output getNet]
+          set inner 1
+        }
+      }
+    }
+    if {!$inner && $current ne $net} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+foreach pair $memory_clocks {
+  lassign $pair iterm net
+  set pin [$iterm getBBox]
+  set best ""
+  set best_distance 0
+  foreach leaf [tree_leaves $net] {
+    set driver [[$leaf getFirstOutput] getInst]
+    set box [$driver getBBox]
+    set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best $net
+  }
+  $iterm connect $best
+  if {$best ne $net} {
+    [[$best getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $config(memory_driver)]
+  }
+  puts [format "memory %s clock on %s, %.1f um from its driver" \
+    [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
+}
+
+# Constraints after the tree
+# Port delays now count from the registers' mean clock arrival, which the
+# constraints find once the tree is marked as built.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 5_cts_tree
+
+# Timing repair
+# Both corners are loaded, so setup is repaired at the slow corner and hold
+# at both. The hold margin covers the few picoseconds that flat timing of
+# the assembled engine reads worse than the block alone.
+repair_design
+repair_timing -setup_margin $config(setup_margin) -hold_margin $config(hold_margin) \
+  -max_buffer_percent $config(hold_buffers_pct)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 5_cts
+
+write_db $results/5_cts.odb
+write_def $results/5_cts.def

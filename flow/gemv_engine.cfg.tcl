@@ -1,0 +1,79 @@
+# ============================================================================
+# gemv_engine.cfg.tcl : top settings by flow stage
+# ============================================================================
+set platform_lef $::env(PLATFORM_DIR)/lef
+set platform_lib $::env(PLATFORM_DIR)/lib/NLDM
+set part_dir     $::env(PART_DIR)
+
+# Views
+set config(macro_lefs)        [list $platform_lef/fakeram_256x128.lef $platform_lef/fakeram7_256x32.lef \
+                                 $part_dir/gemv_part.lef]
+set config(macro_libs)        [dict create \
+  slow    [list $platform_lib/fakeram_256x128.lib $platform_lib/fakeram7_256x32.lib $part_dir/gemv_part_slow.lib] \
+  typical [list $platform_lib/fakeram_256x128.lib $platform_lib/fakeram7_256x32.lib $part_dir/gemv_part_typical.lib] \
+  fast    [list $platform_lib/fakeram_256x128.lib $platform_lib/fakeram7_256x32.lib $part_dir/gemv_part_fast.lib]]
+
+# Floorplan
+set config(partition)         gemv_part
+set config(aspect)            1.4
+set config(channel)           10.0
+set config(north_strip)       10.0
+set config(east_margin)       0.0
+set config(vector_west_gap)   8.0
+set config(vector_east_gap)   10.0
+set config(vector_pair_gap)   0.432
+set config(die_margin_x)      0.864
+set config(die_margin_y)      2.160
+set config(grid_x)            0.432
+set config(grid_y)            2.160
+set config(row_height)        0.270
+set config(site_width)        0.054
+set config(macro_halo)        2.0
+set config(tap_distance)      25
+set config(keepout_size)      30.0
+set config(keepout_layers)    {M1 M2 M3 M4 M5 M6}
+
+# Pins
+set config(pin_layer_h)       M4
+set config(pin_layer_v)       M5
+set config(pins_south_west)   {w0_*}
+set config(pins_south_east)   {w1_*}
+set config(pins_west)         {vec_* res_*}
+set config(pins_north)        {ahb_* scan_* test_* core_clk fabric_clk core_rst_n fabric_rst_n}
+
+# Grid
+set config(bump_pitch)        50.0
+
+# Routing
+set config(signal_layers)     M2-M7
+set config(clock_layers)      M4-M7
+set config(route_adjustment)  0.2
+set config(max_layer)         M7
+
+# Scan
+set config(scan_chains)       16
+set config(scan_phase)        test_clk0
+set config(scan_end)          u_part0
+
+# Placement
+set config(max_fanout)        32
+set config(layer_rc)          {M8 8.4e-3 M9 8.9e-3}
+set config(place_density)     0.55
+set config(derate)            0.05
+
+# Clock tree
+set config(clock_buffers)     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set config(clock_root)        BUFx16f_ASAP7_75t_L
+set config(clock_rc_layer)    M5
+set config(clock_skew)        30
+set config(memory_driver)     BUFx12f_ASAP7_75t_L
+set config(tree_memories)     {fakeram_256x128 fakeram7_256x32}
+
+# Timing repair
+set config(setup_margin)      10
+set config(hold_margin)       10
+set config(hold_cells)        {HB*xp67_ASAP7_75t_*}
+set config(hold_buffers_pct)  40
+
+# Fill
+set config(fill_cells)        {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

@@ -1,0 +1,63 @@
+# ============================================================================
+# gemv_part.cfg.tcl : partition settings by flow stage
+# ============================================================================
+set platform_lef $::env(PLATFORM_DIR)/lef
+set platform_lib $::env(PLATFORM_DIR)/lib/NLDM
+
+# Views
+set config(macro_lefs)        [list $platform_lef/fakeram_256x128.lef]
+set config(macro_libs)        [dict create \
+  slow    [list $platform_lib/fakeram_256x128.lib] \
+  typical [list $platform_lib/fakeram_256x128.lib] \
+  fast    [list $platform_lib/fakeram_256x128.lib]]
+
+# Floorplan
+set config(utilization)       0.54
+set config(routing_strip)     8.0
+set config(row_height)        0.270
+set config(site_width)        0.054
+set config(macro_grid_y)      2.160
+set config(macro_halo)        2.0
+set config(hold_buffers)      5
+set config(tap_distance)      25
+
+# Pins
+set config(pin_layer_h)       M4
+set config(pin_layer_v)       M5
+set config(pins_south)        {wt_* desc_*}
+set config(pins_west)         {res_*}
+set config(pins_north)        {bist_* scan_* clk rst_n test_mode}
+
+# Routing
+set config(signal_layers)     M2-M6
+set config(clock_layers)      M4-M6
+set config(route_adjustment)  0.2
+set config(max_layer)         M6
+
+# Scan
+set config(scan_chains)       16
+set config(scan_phase)        test_clk
+set config(scan_end)          port
+
+# Placement
+set config(max_fanout)        32
+set config(layer_rc)          {}
+set config(place_density)     0.62
+set config(derate)            0.05
+
+# Clock tree
+set config(clock_buffers)     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set config(clock_root)        BUFx16f_ASAP7_75t_L
+set config(clock_rc_layer)    M5
+set config(clock_skew)        30
+set config(memory_driver)     BUFx12f_ASAP7_75t_L
+set config(tree_memories)     {fakeram_256x128}
+
+# Timing repair
+set config(setup_margin)      10
+set config(hold_margin)       10
+set config(hold_cells)        {HB*xp67_ASAP7_75t_*}
+set config(hold_buffers_pct)  20
+
+# Fill
+set config(fill_cells)        {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

@@ -1,0 +1,48 @@
+# ============================================================================
+# grid_top.tcl : top supply grid, M1 to M9 with bump mesh
+# ============================================================================
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M9 straps run under the bump columns (VDD and VSS alternate every half
+# pitch) and are the supply pins. M8 and M7 cross the whole die, over the
+# partitions too, which have nothing above M6.
+set bump [expr {$config(bump_pitch) / 2.0}]
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing [expr {$bump - 1.6}] -pitch $config(bump_pitch) \
+  -offset [expr {$bump / 2.0}]
+
+# Vias above M6 get an explicit cut pitch, because pdngen's default
+# arrays break the cut spacing of V6 and V8.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Partitions
+# The top's M7 straps drop onto each partition's M6 strap pins.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $config(partition) -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Memories
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+  -cells {fakeram_256x128 fakeram7_256x32} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# Every supply shape, tap and block pin must reach the pins.
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
