@@ -12,5 +12,8 @@ PNR_RUN      = laypnr -exit
 SIMULATE     = poppy
 EQUIVALENCE  = eqcheck
 
+# Proof of a netlist against the RTL: level, time budget in seconds, netlist
+PROVE_RUN    = sh tools/eqcheck/run.sh
+
 # Reports that only the layout tool has, sourced at the end of placement
 export REPORT_HOOK = tools/hooks/place_reports.tcl
