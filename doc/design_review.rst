@@ -5,12 +5,11 @@ GEMV Engine Design Review
 1 Review
 ========
 
-The plan was reviewed before design work began, by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it, recomputed its budgets and reported only the faults that they
-could show, each with its failing case. A second review later worked six more
-cases through the plan (C1 to C6). Every finding has a fix, and the design in
-*GEMV Engine Specification* includes them all.
+The plan was reviewed before design work began, from the requirements and the
+plan alone. Each finding is a concrete case worked through the plan, with a
+recomputed budget where one applies. A second review of the plan added six
+more cases (C1 to C6). Every finding has a fix, and the design in *GEMV Engine
+Specification* includes them all.
 
 2 Findings
 ==========
