@@ -260,3 +260,59 @@ runs/gemv_part.png: $(PART_DIR)/final.def flow/picture.tcl
 	  MACRO_LEFS="$(MACRO_LEFS)" \
 	  $(OPENROAD) flow/picture.tcl > $(PART_DIR)/readme_picture.log 2>&1
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The SDC of each mode is written by the timer from the committed SDC, so
+# that it stands without the sign-off helper that the committed one sources.
+# The written reasons of its exceptions stay in constraints/.
+HANDOFF      := $(BUILD)/handoff
+MODES        := func shift capture
+
+.PHONY: views signoff
+
+views: gds abstract
+	mkdir -p $(HANDOFF)
+	cp $(TOP_DIR)/final.gds   $(HANDOFF)/$(TOP).gds
+	cp $(TOP_DIR)/final.v     $(HANDOFF)/$(TOP).v
+	cp $(TOP_DIR)/final.spef  $(HANDOFF)/$(TOP).spef
+	cp $(PART_DIR)/final.gds  $(HANDOFF)/$(PART).gds
+	cp $(PART_DIR)/final.v    $(HANDOFF)/$(PART).v
+	cp $(PART_DIR)/final.spef $(HANDOFF)/$(PART).spef
+	cp $(PART_DIR)/$(PART).lef $(PART_DIR)/$(PART)_slow.lib $(PART_DIR)/$(PART)_typical.lib \
+	  $(PART_DIR)/$(PART)_fast.lib $(HANDOFF)/
+	cp $(PART_DIR)/scan_chains.txt $(HANDOFF)/$(PART)_scan_chains.txt
+	cp $(TOP_DIR)/scan_chains.txt  $(HANDOFF)/$(TOP)_scan_chains.txt
+	for mode in $(MODES); do \
+	  $(part_env) SIGNOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$(PART)_$$mode.sdc \
+	    $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/$(PART)_$$mode.sdc.log 2>&1 || exit 1; \
+	  $(top_env) SIGNOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$(TOP)_$$mode.sdc \
+	    $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/$(TOP)_$$mode.sdc.log 2>&1 || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Not part of CI. Every level is rebuilt and signed off, then the project's
+# own checks run. Each step runs even after an earlier one failed, and its
+# name goes into a list. The target fails if the list is not empty. Each step
+# stands on a line of its own, so that make -n runs only the inner makes.
+SIGNOFF_OUT  := $(BUILD)/signoff
+FAILED       := $(SIGNOFF_OUT)/failed_steps.txt
+
+signoff:
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(FAILED)
+	$(MAKE) gds THREADS=$(THREADS) || echo gds >> $(FAILED)
+	signoff run signoff/$(PART).toml --out $(SIGNOFF_OUT)/$(PART) -j $(THREADS) || echo signoff_$(PART) >> $(FAILED)
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS) || echo signoff_$(TOP) >> $(FAILED)
+	env PART_SIGNOFF=$(SIGNOFF_OUT)/$(PART) TOP_SIGNOFF=$(SIGNOFF_OUT)/$(TOP) \
+	  bash tests/flat_timing/run_flat_timing.sh || echo flat_timing >> $(FAILED)
+	bash tests/scan_shift/run_scan_shift.sh || echo scan_shift >> $(FAILED)
+	tclsh tests/slvt_share/slvt_share.tcl $(PART)=$(PART_DIR)/final.v $(TOP)=$(TOP_DIR)/final.v \
+	  || echo slvt_share >> $(FAILED)
+	bash tests/latency/run_latency.sh || echo latency >> $(FAILED)
+	bash tests/four_state/run_four_state.sh || echo four_state >> $(FAILED)
+	$(MAKE) check-floorplan || echo check_floorplan >> $(FAILED)
+	@if [ -s $(FAILED) ]; then echo "make signoff: failed steps: $$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
+	@echo "make signoff: every step passed"

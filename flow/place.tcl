@@ -8,6 +8,10 @@ source [file join [file dirname [info script]] place_settings.tcl]
 
 # Placement
 global_placement -timing_driven -incremental -density $config(place_density)
+
+# Every port that switches meets a buffer of its own first, so its pin
+# sees one known load and one known driver.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
