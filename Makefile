@@ -50,7 +50,7 @@ TOP_SYNTH    := $(if $(filter command line,$(origin TOP_NETLIST)),,synth-top)
 
 .NOTPARALLEL:
 
-.PHONY: all ci prove-synth-part prove-placed-part synth synth-part synth-top floorplan floorplan-part floorplan-top \
+.PHONY: all ci hold-top prove-synth-part prove-placed-part synth synth-part synth-top floorplan floorplan-part floorplan-top \
         place place-part place-top gplace-part gplace-top abstract \
         cts cts-part cts-top groute groute-part groute-top route route-part route-top \
         finish finish-part finish-top gds gds-part gds-top \
@@ -182,10 +182,21 @@ cts-top: place-top
 	  "$(TOP_DIR)/4_place.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/cts.tcl" \
 	  "$(TOP_DIR)/5_cts.odb" $(top_env) CORNER=both $(PNR_RUN) flow/cts.tcl
 
-groute-top: cts-top
+# Hold in the test modes, where core and fabric logic share test_clk0
+hold-top: cts-top
+	$(STAGE) $(TOP_DIR)/.5_capture.stamp $(TOP_DIR)/5_capture.log \
+	  "$(TOP_DIR)/5_cts.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/hold_test.tcl" \
+	  "$(TOP_DIR)/5_capture.odb" $(top_env) CORNER=both SIGNOFF_MODE=capture STAGE_IN=5_cts STAGE_OUT=5_capture \
+	  $(PNR_RUN) flow/hold_test.tcl
+	$(STAGE) $(TOP_DIR)/.5_shift.stamp $(TOP_DIR)/5_shift.log \
+	  "$(TOP_DIR)/5_capture.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/hold_test.tcl" \
+	  "$(TOP_DIR)/5_shift.odb" $(top_env) CORNER=both SIGNOFF_MODE=shift STAGE_IN=5_capture STAGE_OUT=5_shift \
+	  $(PNR_RUN) flow/hold_test.tcl
+
+groute-top: hold-top
 	$(STAGE) $(TOP_DIR)/.6_groute.stamp $(TOP_DIR)/6_groute.log \
-	  "$(TOP_DIR)/5_cts.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/groute.tcl" \
-	  "$(TOP_DIR)/6_groute.odb" $(top_env) CORNER=both $(PNR_RUN) flow/groute.tcl
+	  "$(TOP_DIR)/5_shift.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/groute.tcl" \
+	  "$(TOP_DIR)/6_groute.odb" $(top_env) CORNER=both STAGE_IN=5_shift $(PNR_RUN) flow/groute.tcl
 
 route-top: groute-top
 	$(STAGE) $(TOP_DIR)/.7_route.stamp $(TOP_DIR)/7_route.log \

@@ -4,7 +4,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]
 
-read_db $results/5_cts.odb
+# The top starts from its test-mode hold repair, the partition from the tree
+set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "5_cts"}]
+read_db $results/$stage_in.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] place_settings.tcl]
 set_propagated_clock [all_clocks]
