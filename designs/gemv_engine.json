@@ -70,7 +70,8 @@
       "+test=index_busy",
       "+test=bist",
       "+test=prefetch",
-      "+test=scan"
+      "+test=scan",
+      "+test=scan +pattern=alternate"
     ]
   },
   "spec": "doc/spec.rst",

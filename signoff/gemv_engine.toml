@@ -2,7 +2,7 @@
 # gemv_engine.toml : sign-off configuration of the engine's top level
 # ============================================================================
 
-include = "signoff/gemv_engine.limits.toml"
+include = ["signoff/gemv_engine.limits.toml", "signoff/gemv_engine_bumps.toml", "signoff/gemv_engine_$load.toml"]
 design  = "designs/gemv_engine.json"
 
 # The tester's four phases keep fixed offsets of 2.5 ns
@@ -11,8 +11,12 @@ related_clocks = [["test_clk0", "test_clk1", "test_clk2", "test_clk3"]]
 # Folder of the partition's abstract and timing views. An early run before
 # they exist points it at a folder without them (-D part_views=build/syn/gemv_engine),
 # and then takes the partition's ports from its RTL.
+# The load of the power and IR checks is func or shift (-D load=shift). Each
+# partition then counts with the power of its own run at the same load,
+# which part_report names (set in the file of each load).
 [vars]
 part_views = "build/gemv_part"
+load       = "func"
 
 [files]
 synth = "build/syn/gemv_engine/synth.v"
@@ -49,10 +53,11 @@ name  = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
 
 [[macro]]
-name = "gemv_part"
-lef  = "$part_views/gemv_part.lef"
-gds  = "$part_views/final.gds"
-lib  = { slow = "$part_views/gemv_part_slow.lib", typical = "$part_views/gemv_part_typical.lib", fast = "$part_views/gemv_part_fast.lib" }
+name   = "gemv_part"
+lef    = "$part_views/gemv_part.lef"
+gds    = "$part_views/final.gds"
+lib    = { slow = "$part_views/gemv_part_slow.lib", typical = "$part_views/gemv_part_typical.lib", fast = "$part_views/gemv_part_fast.lib" }
+report = "$part_report"
 
 # ----------------------------------------------------------------------------
 # Port budgets

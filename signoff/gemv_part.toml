@@ -2,8 +2,13 @@
 # gemv_part.toml : sign-off configuration of the hardened partition
 # ============================================================================
 
-include = "signoff/gemv_part.limits.toml"
+include = ["signoff/gemv_part.limits.toml", "signoff/gemv_part_$load.toml"]
 design  = "designs/gemv_part.json"
+
+# The load of the power and IR checks: func (dense workload) or shift, as
+# in -D load=shift. Each has its own file of [power] settings.
+[vars]
+load = "func"
 
 [files]
 synth = "build/syn/gemv_part/synth.v"

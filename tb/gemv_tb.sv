@@ -1757,9 +1757,12 @@ module gemv_tb;
   // Shift mode with random chain data. Each chain must return its scan_in
   // stream on scan_out after a fixed number of shifts, its length, which is
   // found from the stream because it differs between RTL and netlists.
+  // With +pattern=alternate every chain is then filled with 0101, so that
+  // each scan flop toggles on every shift, and the shift load is timed.
   task automatic run_scan();
-    localparam int WINDOW = 64;
-    localparam int LIMIT  = 6000;
+    localparam int WINDOW      = 64;
+    localparam int LIMIT       = 6000;
+    localparam int LOAD_SHIFTS = 200;
     bit   sent     [SCAN_CHAINS][$];
     logic seen     [SCAN_CHAINS][$];
     int   delay    [SCAN_CHAINS];
@@ -1767,6 +1770,10 @@ module gemv_tb;
     int   locked;
     int   shortest;
     int   longest;
+    bit   alternate;
+    int   pattern_start;
+    int   load_start;
+    int   stop;
 
     core_rst_n           = 1'b1;
     fabric_rst_n         = 1'b1;
@@ -1777,15 +1784,22 @@ module gemv_tb;
       delay[c]    = -1;
       verified[c] = 0;
     end
-    locked = 0;
+    locked        = 0;
+    alternate     = $test$plusargs("pattern=alternate");
+    pattern_start = -1;
+    load_start    = -1;
+    stop          = LIMIT;
 
     // scan_in moves half a cycle after phase 0 captures, and scan_out is
     // sampled just before phase 3 launches
     scan_shift = 1'b1;
-    for (int n = 0; n < LIMIT && locked < SCAN_CHAINS; n++) begin
+    for (int n = 0; n < stop; n++) begin
+      if (n == load_start) begin
+        $display("FIGURE shift_load_start_ns %0d", longint'($realtime));
+      end
       #(TEST_PERIOD / 2.0);
       for (int c = 0; c < SCAN_CHAINS; c++) begin
-        sent[c].push_back(1'($urandom));
+        sent[c].push_back(pattern_start < 0 ? 1'($urandom) : 1'((n - pattern_start) % 2));
         scan_data[c] = sent[c][n];
       end
       #(TEST_PERIOD * 0.24);
@@ -1818,6 +1832,28 @@ module gemv_tb;
         end
       end
       #(TEST_PERIOD * 0.26);
+
+      // Once every chain is locked, the pattern starts and must reach the
+      // end of the longest chain before the load is counted.
+      if (locked == SCAN_CHAINS && pattern_start < 0) begin
+        stop = n + 1;
+        if (alternate) begin
+          longest = 0;
+          foreach (delay[c]) begin
+            longest = (delay[c] > longest) ? delay[c] : longest;
+          end
+          pattern_start = n + 1;
+          load_start    = pattern_start + longest + 1;
+          stop          = load_start + LOAD_SHIFTS;
+        end
+      end
+    end
+    if (alternate) begin
+      if (load_start < 0) begin
+        fail("scan: the chains never locked, so the alternating pattern was not shifted");
+      end else begin
+        $display("FIGURE shift_load_end_ns %0d", longint'($realtime));
+      end
     end
 
     shortest = LIMIT;
@@ -1881,6 +1917,9 @@ module gemv_tb;
       "scan":         watchdog_ns = 70_000;
       default:        watchdog_ns = 30_000;
     endcase
+    if ($test$plusargs("pattern=alternate")) begin
+      watchdog_ns = 130_000;
+    end
     fork
       begin
         #(real'(watchdog_ns));

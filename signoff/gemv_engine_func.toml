@@ -1,0 +1,22 @@
+# ============================================================================
+# gemv_engine_func.toml : top power at the peak functional load
+# ============================================================================
+
+[vars]
+part_report = "build/signoff/gemv_part/report.json"
+
+# Dense strip, both weight ports busy, counted from the first weight beat to
+# the last result. Neither vector buffer nor the index is enabled every
+# cycle: in that window the buffer being read is enabled in 12% of the core
+# cycles and the index in 3%. Both take bursts of one access a cycle while
+# the next vector or strip index is loaded, so all three count as accessed,
+# which bounds their share.
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+[power.macro_mw]
+fakeram_256x128 = 3.5
+fakeram7_256x32 = 3.5

@@ -1,0 +1,20 @@
+# ============================================================================
+# gemv_engine_shift.toml : top power at the scan shift load
+# ============================================================================
+
+name = "gemv_engine-shift"
+
+[vars]
+part_report = "build/signoff/gemv_part-shift/report.json"
+
+# An alternating pattern toggles every scan flop each test clock, counted
+# once every chain is full. Test mode holds every macro's enable low.
+[power]
+mode     = "shift"
+workload = "test=scan,pattern=alternate"
+from_ns  = "shift_load_start_ns"
+to_ns    = "shift_load_end_ns"
+
+[power.macro_mw]
+fakeram_256x128 = 0.4
+fakeram7_256x32 = 0.4
