@@ -86,6 +86,15 @@ output_ns = [0.0, 4.0]
 # Crossings
 # ----------------------------------------------------------------------------
 
+# A top scan segment may end on a fabric flop. Its lockup latch feeds only
+# a partition's scan_in, so this entry comes before the data schemes below.
+[[crossing]]
+scheme = "other"
+from   = ["u_host.*"]
+to     = ["g_chain*.u_lockup_top.u_latch"]
+modes  = ["func"]
+reason = "scan data only: the latch feeds one partition scan input, which no register captures while scan_en is 0"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
@@ -152,3 +161,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's chain segments are stitched after global placement, between scan_in and the first lockup latch"
+
+[[inserted]]
+hold   = { "g_chain*.u_lockup_top.u_latch/D" = 0 }
+stage  = "layout"
+reason = "the top segment is stitched ahead of each first lockup latch, which then takes the segment's last flop instead of scan_in; the latch feeds only a partition scan input, unread while scan_en is 0"
+
