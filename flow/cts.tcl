@@ -111,8 +111,8 @@ report_stage 5_cts_tree
 # Both corners are loaded, so setup is repaired at the slow corner and hold
 # at both. The hold margin covers the few picoseconds that flat timing of
 # the assembled engine reads worse than the block alone.
-repair_design
-repair_timing -setup_margin $config(setup_margin) -hold_margin $config(hold_margin) \
+repair_design -slew_margin $config(slew_margin)
+repair_timing -setup_margin $config(setup_margin) -hold_margin $config(hold_margin) -skip_buffer_removal \
   -max_buffer_percent $config(hold_buffers_pct)
 detailed_placement
 check_placement -verbose

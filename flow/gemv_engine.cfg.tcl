@@ -73,6 +73,10 @@ set config(tree_memories)     {fakeram_256x128 fakeram7_256x32}
 set config(setup_margin)      10
 set config(hold_margin)       10
 set config(hold_cells)        {HB*xp67_ASAP7_75t_*}
+# Repairs keep 15% of each slew limit in hand, which covers the step from
+# their estimates to extracted wires (run 07: 0.377 ns against 0.32 at SS).
+set config(slew_margin)       15
+set config(port_buffer)       BUFx2_ASAP7_75t_R
 set config(hold_buffers_pct)  40
 
 # Fill

@@ -25,8 +25,8 @@ report_stage 6_groute_first
 
 # Repair on global routes
 global_route -start_incremental
-repair_design
-repair_timing -setup_margin $config(setup_margin) -hold_margin $config(hold_margin) \
+repair_design -slew_margin $config(slew_margin)
+repair_timing -setup_margin $config(setup_margin) -hold_margin $config(hold_margin) -skip_buffer_removal \
   -max_buffer_percent $config(hold_buffers_pct)
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/6_groute.congestion.rpt

@@ -12,8 +12,28 @@ global_placement -timing_driven -incremental -density $config(place_density)
 # Every port that switches meets a buffer of its own first, so its pin
 # sees one known load and one known driver.
 buffer_ports -inputs -outputs
+
+# Inputs that the mode's case analysis holds, such as the test clocks in
+# func, are passed over above; each gets its buffer here.
+set port_buffer [lindex $config(port_buffer) 0]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match BUF* [$first getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    -buffer_name port_buffer_[$bterm getName] -net_name port_net_[$bterm getName]
+}
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $config(slew_margin)
 detailed_placement
 improve_placement
 check_placement -verbose
