@@ -45,9 +45,9 @@ signoff_only() {
 # ----------------------------------------------------------------------------
 # Source checks of both levels, beside the layout
 # ----------------------------------------------------------------------------
-( run signoff_part   signoff_only part   signoff/gemv_part.toml   lock,design,bench,mutants ) > "$logs/group_part.out" 2>&1 &
+( run signoff_part   signoff_only part   signoff/gemv_part.toml   lock,design,bench,mutants,coverage ) > "$logs/group_part.out" 2>&1 &
 part_job=$!
-( run signoff_engine signoff_only engine signoff/gemv_engine.toml lock,design,bench,mutants ) > "$logs/group_engine.out" 2>&1 &
+( run signoff_engine signoff_only engine signoff/gemv_engine.toml lock,design,bench,mutants,coverage ) > "$logs/group_engine.out" 2>&1 &
 engine_job=$!
 
 # ----------------------------------------------------------------------------
