@@ -1,0 +1,34 @@
+.. ============================================================================
+.. README.rst : table of runs and their records
+.. ============================================================================
+
+Runs
+====
+
+Each row is one run that decided something. Slack is the worst over the
+modes and corners that the run timed, in ps; DRC counts the router's
+markers after detailed routing; area is the die. Every timing figure that
+touches a memory macro rests on its typical-only view and is an estimate.
+
+The table lists the runs in order.
+
+====  ===========  ==================  =========  ========  ==========  =========  ========  ===========  ================================
+Run   Level        Stage reached       WNS (ps)   TNS (ps)  Hold (ps)   Overflow   DRC       Area (um2)   Record
+====  ===========  ==================  =========  ========  ==========  =========  ========  ===========  ================================
+01    both         synthesis           +4.5       0         not timed   n/a        n/a       n/a          ``01_first_synthesis.rst``
+02    gemv_part    placement           0          0         -7.8        none       n/a       16,698       ``02_first_placement.rst``
+02    gemv_engine  placement           -19.4      -19.4     -7.1        none       n/a       not read     ``02_first_placement.rst``
+03    gemv_part    GDS, before fix     +48.3      0         +6.7        none       147       16,698       ``03_first_route.rst``
+03    gemv_engine  detailed route      not read   not read  not read    none       ~5,000     not read     ``03_first_route.rst``
+03    gemv_part    GDS, after fix      +35.8      0         +8.1        none       0         16,988       ``03_first_route.rst``
+03    gemv_engine  GDS, after fix      +46.3      0         +14.7       none       0         115,642      ``03_first_route.rst``
+04    gemv_part    sign-off            +42.1      0         +6.0        none       0         16,988       ``04_partition_signoff.rst``
+05    gemv_engine  flat timing         +42        0         -235        n/a        n/a       115,642      ``05_test_mode_hold.rst``
+06    both         IR, both loads      n/a        n/a       n/a         n/a        n/a       n/a          ``06_ir_drop.rst``
+07    gemv_part    sign-off            +73.6      0         +8.6        none       0         16,988       ``07_whole_signoff.rst``
+07    gemv_engine  sign-off            met        0         -174.6      none       0         115,642      ``07_whole_signoff.rst``
+====  ===========  ==================  =========  ========  ==========  =========  ========  ===========  ================================
+
+Runs 02 and 03 report the layout tool's own timing; run 04 is the sign-off
+command's. ``signoff.csv`` holds the figures of the last recorded sign-off
+run of each level, which the sign-off command compares against.
