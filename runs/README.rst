@@ -27,8 +27,17 @@ Run   Level        Stage reached       WNS (ps)   TNS (ps)  Hold (ps)   Overflow
 06    both         IR, both loads      n/a        n/a       n/a         n/a        n/a       n/a          ``06_ir_drop.rst``
 07    gemv_part    sign-off            +73.6      0         +8.6        none       0         16,988       ``07_whole_signoff.rst``
 07    gemv_engine  sign-off            met        0         -174.6      none       0         115,642      ``07_whole_signoff.rst``
+08    gemv_engine  sign-off, 5 checks  met        0         -95.9       none       0         115,642      ``08_flow_fixes.rst``
 ====  ===========  ==================  =========  ========  ==========  =========  ========  ===========  ================================
 
 Runs 02 and 03 report the layout tool's own timing; run 04 is the sign-off
 command's. ``signoff.csv`` holds the figures of the last recorded sign-off
 run of each level, which the sign-off command compares against.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``dd73216``. The whole sign-off runs of run 07
+called for no RTL change: each of their failures lies in the layout flow, the
+sign-off configuration or the testbench. The landing checks measure coverage
+from the freeze on.
