@@ -76,3 +76,15 @@ Diagnosis of each:
   typical corner against 60 ps. Its cause has not been read yet.
 
 The fixes of the first four were tried in a second checkout (run 08).
+
+Once the partition's run had ended, the top's power, ir and levels checks
+were run again on the same build, with the partition's power taken from its
+run::
+
+    PASS  power   4 of 4 items passed
+    FAIL  ir      drop/VDD: 2.0219 % (at most 2), 14.2 mV at u_part3 (314.145, 224.484)
+                  drop/VSS: 2.1086 % (at most 2), 14.8 mV at u_part1 (136.593, 224.1)
+    PASS  levels  1 of 1 items passed
+
+The drop is that of run 06 within a hundredth of a percent. Its causes and
+the planned grid change are in run 06.
