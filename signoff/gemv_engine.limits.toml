@@ -63,3 +63,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_tile_interval"
 max = 8.2
+
+# Outline at RTL freeze: four partitions, 12 um channels, south strip and
+# west column, about 1.4 times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 116000

@@ -27,3 +27,8 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the core that 54% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 17000
