@@ -41,12 +41,14 @@ clock_tree_synthesis \
   -root_buf $config(clock_root) \
   -max_skew $config(clock_skew)
 
-# Memory clocks on the register tree
+# Memory clocks beside the register tree
 # A leaf is a net that a tree buffer drives and that feeds no further
 # buffer. Each memory takes the leaf under its own clock net whose driver
-# stands nearest to its clock pin. A memory clock pin loads as much as a
-# whole cluster of registers, so that leaf's driver is made the strongest
-# tree cell, to keep the registers beside it within the slew limit.
+# stands nearest to its clock pin, through a copy of that driver of its
+# own: a memory clock pin loads as much as a whole cluster of registers,
+# and on the leaf itself it slowed the edges at the registers beside it
+# (run 07: 83.7 ps at u_vector.pin_we[0]). The copy hangs on the leaf
+# driver's input, so the memory is clocked with the leaf's registers.
 proc tree_leaves {net} {
   set leaves {}
   set todo [list $net]
@@ -71,6 +73,8 @@ proc tree_leaves {net} {
   }
   return $leaves
 }
+set memory_driver [[ord::get_db] findMaster $config(memory_driver)]
+set copies 0
 foreach pair $memory_clocks {
   lassign $pair iterm net
   set pin [$iterm getBBox]
@@ -86,15 +90,25 @@ foreach pair $memory_clocks {
     }
   }
   if {$best eq ""} {
-    set best $net
+    $iterm connect $net
+    puts "memory [[$iterm getInst] getName] clock on [$net getName], which has no tree"
+    continue
   }
-  $iterm connect $best
-  if {$best ne $net} {
-    [[$best getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $config(memory_driver)]
-  }
-  puts [format "memory %s clock on %s, %.1f um from its driver" \
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set copy [odb::dbInst_create $block $memory_driver "memory_clock_driver_$copies"]
+  set copy_net [odb::dbNet_create $block "memory_clock_$copies"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  $iterm connect $copy_net
+  set box [$leaf_driver getBBox]
+  $copy setLocation [$box xMin] [$box yMin]
+  $copy setPlacementStatus PLACED
+  incr copies
+  puts [format "memory %s clock beside leaf %s, driver %.1f um from its pin" \
     [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
 }
+detailed_placement
 
 # Constraints after the tree
 # Port delays now count from the registers' mean clock arrival, which the
@@ -104,16 +118,22 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] test_modes.tcl]
 estimate_parasitics -placement
+if {[llength $config(balance_roots)] > 0} {
+  source [file join [file dirname [info script]] balance_trees.tcl]
+}
 report_stage 5_cts_tree
 
 # Timing repair
 # Both corners are loaded, so setup is repaired at the slow corner and hold
-# at both. The hold margin covers the few picoseconds that flat timing of
-# the assembled engine reads worse than the block alone.
+# at both, in every mode that the level times. The hold margin covers the
+# few picoseconds that flat timing of the assembled engine reads worse than
+# the block alone.
 repair_design -slew_margin $config(slew_margin)
 repair_timing -setup_margin $config(setup_margin) -hold_margin $config(hold_margin) -skip_buffer_removal \
   -max_buffer_percent $config(hold_buffers_pct)
+source [file join [file dirname [info script]] control_nets.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

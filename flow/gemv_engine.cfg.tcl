@@ -42,7 +42,11 @@ set config(pins_west)         {vec_* res_*}
 set config(pins_north)        {ahb_* scan_* test_* core_clk fabric_clk core_rst_n fabric_rst_n}
 
 # Grid
+# Bump pattern over the block: pitch, offset of the first row and column
+# from the die's lower-left corner, and pad size
 set config(bump_pitch)        50.0
+set config(bump_offset)       25.0
+set config(bump_pad)          16.0
 
 # Routing
 set config(signal_layers)     M2-M7
@@ -68,6 +72,21 @@ set config(clock_rc_layer)    M5
 set config(clock_skew)        30
 set config(memory_driver)     BUFx12f_ASAP7_75t_L
 set config(tree_memories)     {fakeram_256x128 fakeram7_256x32}
+
+# Modes
+# Modes timed beside func from the tree on, each in every loaded corner
+set config(test_modes)        {shift capture}
+# Ports that the case analysis of every mode holds, whose nets get a repair
+# step of their own
+set config(control_ports)     {scan_en test_mode}
+
+# Test-mode balance of the fabric tree against the core tree, at SS
+set config(balance_roots)     {u_clk_fabric u_clk_core}
+set config(balance_mode)      shift
+set config(balance_buffer)    BUFx4_ASAP7_75t_L
+set config(balance_tolerance) 10
+set config(balance_most)      24
+set config(balance_sample)    400
 
 # Timing repair
 set config(setup_margin)      10

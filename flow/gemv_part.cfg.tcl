@@ -53,6 +53,15 @@ set config(clock_skew)        30
 set config(memory_driver)     BUFx12f_ASAP7_75t_L
 set config(tree_memories)     {fakeram_256x128}
 
+# Modes
+# Modes timed beside func from the tree on, each in every loaded corner
+set config(test_modes)        {}
+# Ports that the case analysis of every mode holds, whose nets get a repair
+# step of their own
+set config(control_ports)     {scan_en test_mode}
+
+set config(balance_roots)     {}
+
 # Timing repair
 set config(setup_margin)      10
 set config(hold_margin)       10

@@ -4,12 +4,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]
 
-# The top starts from its test-mode hold repair, the partition from the tree
-set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "5_cts"}]
-read_db $results/$stage_in.odb
+read_db $results/5_cts.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] place_settings.tcl]
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] test_modes.tcl]
 
 # Delay cells
 # The placement stages bar every cell of fractional drive. Its delay
@@ -28,6 +27,7 @@ global_route -start_incremental
 repair_design -slew_margin $config(slew_margin)
 repair_timing -setup_margin $config(setup_margin) -hold_margin $config(hold_margin) -skip_buffer_removal \
   -max_buffer_percent $config(hold_buffers_pct)
+source [file join [file dirname [info script]] control_nets.tcl]
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/6_groute.congestion.rpt
 check_placement -verbose

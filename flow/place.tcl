@@ -34,6 +34,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 estimate_parasitics -placement
 repair_design -slew_margin $config(slew_margin)
+source [file join [file dirname [info script]] control_nets.tcl]
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -9,6 +9,11 @@ set_timing_derate -early [expr {1.0 - $config(derate)}]
 set_timing_derate -late  [expr {1.0 + $config(derate)}]
 
 # Constraints
+# A level that is timed in its test modes too names its first mode func.
+if {[llength $config(test_modes)] > 0} {
+  set_mode func
+}
+
 # While the SDC is read, an object query that finds nothing stops the
 # stage, so that no constraint silently applies to nothing.
 set queries {get_ports get_pins get_cells get_nets get_clocks}

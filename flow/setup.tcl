@@ -27,17 +27,21 @@ set corners [expr {$corner eq "both" ? {slow fast} : [list $corner]}]
 if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
+set corner_libs [dict create]
 foreach view_corner $corners {
   set scope [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
   set process [dict get {slow SS typical TT fast FF} $view_corner]
+  set views {}
   foreach vt {RVT LVT SLVT} {
-    read_liberty {*}$scope $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty {*}$scope $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty {*}$scope $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    lappend views $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    lappend views $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    lappend views $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    lappend views $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    lappend views $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
-  foreach view [dict get $config(macro_libs) $view_corner] {
+  lappend views {*}[dict get $config(macro_libs) $view_corner]
+  foreach view $views {
     read_liberty {*}$scope $view
   }
+  dict set corner_libs $view_corner $views
 }
