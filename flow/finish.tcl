@@ -4,10 +4,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]
 
-read_db $results/7_route.odb
+read_db $results/7_eco.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] place_settings.tcl]
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] test_modes.tcl]
 
 # Final database
 # Both are written before extraction, which drops the router's patches.
