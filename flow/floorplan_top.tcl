@@ -203,6 +203,7 @@ place_pins -hor_layers $config(pin_layer_h) -ver_layers $config(pin_layer_v) \
 
 # Power grid
 source [file join [file dirname [info script]] grid_top.tcl]
+source [file join [file dirname [info script]] bump_sources.tcl]
 
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def
