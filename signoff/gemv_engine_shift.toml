@@ -15,6 +15,9 @@ workload = "test=scan,pattern=alternate"
 from_ns  = "shift_load_start_ns"
 to_ns    = "shift_load_end_ns"
 
+# Each idle memory must count 0.4 mW. Its Liberty power in this load is
+# about 0.399 mW (leakage and the clock pin, as the partition's banks in
+# run 07), so 0.01 mW is added.
 [power.macro_mw]
-fakeram_256x128 = 0.4
-fakeram7_256x32 = 0.4
+fakeram_256x128 = 0.01
+fakeram7_256x32 = 0.01

@@ -12,5 +12,7 @@ workload = "+test=scan +pattern=alternate"
 from_ns  = "shift_load_start_ns"
 to_ns    = "shift_load_end_ns"
 
+# Each idle bank must count 0.4 mW. Its Liberty power in this load is
+# 0.399 mW (leakage and the clock pin, run 07), so 0.01 mW is added.
 [power.macro_mw]
-fakeram_256x128 = 0.4
+fakeram_256x128 = 0.01
