@@ -28,9 +28,13 @@ if {$mode eq "func"} {
 # Test mode
 # ----------------------------------------------------------------------------
 
-# test_mode and scan_en are static within a mode
-set_case_analysis [expr {$mode ne "func"}]  [get_ports test_mode]
-set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+# test_mode and scan_en are static within a mode. The block's timing views
+# (BLOCK_VIEWS) leave both free, so that one model holds the scan paths and
+# the functional ones, and serves the top in every mode.
+if {!([info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS))} {
+    set_case_analysis [expr {$mode ne "func"}]  [get_ports test_mode]
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Margins, drivers and loads
