@@ -26,8 +26,8 @@ TOP_SDC      ?= constraints/$(TOP).sdc
 SDC_COMMON   := $(wildcard constraints/common.sdc)
 
 FLOW_COMMON  := flow/setup.tcl flow/stage.sh
-PLACE_COMMON := $(FLOW_COMMON) flow/place_settings.tcl
-ROUTE_COMMON := $(PLACE_COMMON) flow/report_stage.tcl
+PLACE_COMMON := $(FLOW_COMMON) flow/place_settings.tcl flow/control_nets.tcl
+ROUTE_COMMON := $(PLACE_COMMON) flow/report_stage.tcl flow/test_modes.tcl flow/balance_trees.tcl
 MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 # GDS merge
@@ -50,7 +50,7 @@ TOP_SYNTH    := $(if $(filter command line,$(origin TOP_NETLIST)),,synth-top)
 
 .NOTPARALLEL:
 
-.PHONY: all ci hold-top prove-synth-part prove-placed-part synth synth-part synth-top floorplan floorplan-part floorplan-top \
+.PHONY: all ci eco eco-part eco-top prove-synth-part prove-placed-part synth synth-part synth-top floorplan floorplan-part floorplan-top \
         place place-part place-top gplace-part gplace-top abstract \
         cts cts-part cts-top groute groute-part groute-top route route-part route-top \
         finish finish-part finish-top gds gds-part gds-top \
@@ -123,9 +123,15 @@ route-part: groute-part
 	  "$(PART_DIR)/6_groute.def $(PART_SDC) $(SDC_COMMON) $(ROUTE_COMMON) flow/$(PART).cfg.tcl flow/route.tcl" \
 	  "$(PART_DIR)/7_route.odb" $(part_env) CORNER=both $(PNR_RUN) flow/route.tcl
 
-finish-part: route-part
+# Timing ECO on the routed database
+eco-part: route-part
+	$(STAGE) $(PART_DIR)/.7_eco.stamp $(PART_DIR)/7_eco.log \
+	  "$(PART_DIR)/7_route.def $(PART_SDC) $(SDC_COMMON) $(ROUTE_COMMON) flow/$(PART).cfg.tcl flow/eco.tcl" \
+	  "$(PART_DIR)/7_eco.odb" $(part_env) CORNER=both $(PNR_RUN) flow/eco.tcl
+
+finish-part: eco-part
 	$(STAGE) $(PART_DIR)/.final.stamp $(PART_DIR)/final.log \
-	  "$(PART_DIR)/7_route.def $(PART_SDC) $(SDC_COMMON) $(ROUTE_COMMON) flow/$(PART).cfg.tcl flow/finish.tcl" \
+	  "$(PART_DIR)/7_eco.def $(PART_SDC) $(SDC_COMMON) $(ROUTE_COMMON) flow/$(PART).cfg.tcl flow/finish.tcl" \
 	  "$(PART_DIR)/final.odb $(PART_DIR)/final.def" $(part_env) CORNER=both $(PNR_RUN) flow/finish.tcl
 
 # The memories have no layout in the kit and stay black boxes in the GDS.
@@ -161,8 +167,10 @@ TOP_VIEWS = $(PART_DIR)/$(PART).lef $(PART_DIR)/$(PART)_slow.lib $(PART_DIR)/$(P
 
 floorplan-top: $(TOP_SYNTH) abstract
 	$(STAGE) $(TOP_DIR)/.1_floorplan.stamp $(TOP_DIR)/1_floorplan.log \
-	  "$(TOP_NETLIST) $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(FLOW_COMMON) flow/$(TOP).cfg.tcl flow/floorplan_top.tcl flow/grid_top.tcl" \
+	  "$(TOP_NETLIST) $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(FLOW_COMMON) flow/$(TOP).cfg.tcl flow/floorplan_top.tcl flow/grid_top.tcl flow/bump_sources.tcl" \
 	  "$(TOP_DIR)/1_floorplan.odb" $(top_env) $(PNR_RUN) flow/floorplan_top.tcl
+	@cmp -s $(TOP_DIR)/bumps.toml signoff/$(TOP)_bumps.toml || \
+	  { echo "signoff/$(TOP)_bumps.toml differs from the floorplan's $(TOP_DIR)/bumps.toml: copy it over"; exit 1; }
 	$(STAGE) $(TOP_DIR)/.2_scan.stamp $(TOP_DIR)/2_scan.log \
 	  "$(TOP_DIR)/1_floorplan.def $(TOP_SDC) $(SDC_COMMON) $(FLOW_COMMON) flow/$(TOP).cfg.tcl flow/scan_swap.tcl" \
 	  "$(TOP_DIR)/2_scan.odb" $(top_env) $(PNR_RUN) flow/scan_swap.tcl
@@ -182,30 +190,24 @@ cts-top: place-top
 	  "$(TOP_DIR)/4_place.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/cts.tcl" \
 	  "$(TOP_DIR)/5_cts.odb" $(top_env) CORNER=both $(PNR_RUN) flow/cts.tcl
 
-# Hold in the test modes, where core and fabric logic share test_clk0
-hold-top: cts-top
-	$(STAGE) $(TOP_DIR)/.5_capture.stamp $(TOP_DIR)/5_capture.log \
-	  "$(TOP_DIR)/5_cts.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/hold_test.tcl" \
-	  "$(TOP_DIR)/5_capture.odb" $(top_env) CORNER=both SIGNOFF_MODE=capture STAGE_IN=5_cts STAGE_OUT=5_capture \
-	  $(PNR_RUN) flow/hold_test.tcl
-	$(STAGE) $(TOP_DIR)/.5_shift.stamp $(TOP_DIR)/5_shift.log \
-	  "$(TOP_DIR)/5_capture.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/hold_test.tcl" \
-	  "$(TOP_DIR)/5_shift.odb" $(top_env) CORNER=both SIGNOFF_MODE=shift STAGE_IN=5_capture STAGE_OUT=5_shift \
-	  $(PNR_RUN) flow/hold_test.tcl
-
-groute-top: hold-top
+groute-top: cts-top
 	$(STAGE) $(TOP_DIR)/.6_groute.stamp $(TOP_DIR)/6_groute.log \
-	  "$(TOP_DIR)/5_shift.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/groute.tcl" \
-	  "$(TOP_DIR)/6_groute.odb" $(top_env) CORNER=both STAGE_IN=5_shift $(PNR_RUN) flow/groute.tcl
+	  "$(TOP_DIR)/5_cts.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/groute.tcl" \
+	  "$(TOP_DIR)/6_groute.odb" $(top_env) CORNER=both $(PNR_RUN) flow/groute.tcl
 
 route-top: groute-top
 	$(STAGE) $(TOP_DIR)/.7_route.stamp $(TOP_DIR)/7_route.log \
 	  "$(TOP_DIR)/6_groute.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/route.tcl" \
 	  "$(TOP_DIR)/7_route.odb" $(top_env) CORNER=both $(PNR_RUN) flow/route.tcl
 
-finish-top: route-top
+eco-top: route-top
+	$(STAGE) $(TOP_DIR)/.7_eco.stamp $(TOP_DIR)/7_eco.log \
+	  "$(TOP_DIR)/7_route.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/eco.tcl" \
+	  "$(TOP_DIR)/7_eco.odb" $(top_env) CORNER=both $(PNR_RUN) flow/eco.tcl
+
+finish-top: eco-top
 	$(STAGE) $(TOP_DIR)/.final.stamp $(TOP_DIR)/final.log \
-	  "$(TOP_DIR)/7_route.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/finish.tcl" \
+	  "$(TOP_DIR)/7_eco.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/finish.tcl" \
 	  "$(TOP_DIR)/final.odb $(TOP_DIR)/final.def" $(top_env) CORNER=both $(PNR_RUN) flow/finish.tcl
 
 # Each partition instance takes the routed partition's own GDS.
@@ -226,6 +228,8 @@ cts: cts-part cts-top
 groute: groute-part groute-top
 
 route: route-part route-top
+
+eco: eco-part eco-top
 
 finish: finish-part finish-top
 
