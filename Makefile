@@ -274,32 +274,69 @@ runs/gemv_part.png: $(PART_DIR)/final.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
+VIEWS        := $(BUILD)/views
+MODES        := func shift capture
+SDC_HELPER   := /opt/signoff/sdc.tcl
+
+.PHONY: views abstract-top handoff-sdc check-handoff-sdc signoff
+
+abstract-top: finish-top
+	$(STAGE) $(TOP_DIR)/.abstract.stamp $(TOP_DIR)/abstract.log \
+	  "$(TOP_DIR)/final.def $(FLOW_COMMON) flow/$(TOP).cfg.tcl flow/abstract_top.tcl" \
+	  "$(TOP_DIR)/$(TOP).lef" $(top_env) $(PNR_RUN) flow/abstract_top.tcl
+
 # The SDC of each mode is written by the timer from the committed SDC, so
 # that it stands without the sign-off helper that the committed one sources.
 # The written reasons of its exceptions stay in constraints/.
-HANDOFF      := $(BUILD)/handoff
-MODES        := func shift capture
-
-.PHONY: views signoff
-
-views: gds abstract
-	mkdir -p $(HANDOFF)
-	cp $(TOP_DIR)/final.gds   $(HANDOFF)/$(TOP).gds
-	cp $(TOP_DIR)/final.v     $(HANDOFF)/$(TOP).v
-	cp $(TOP_DIR)/final.spef  $(HANDOFF)/$(TOP).spef
-	cp $(PART_DIR)/final.gds  $(HANDOFF)/$(PART).gds
-	cp $(PART_DIR)/final.v    $(HANDOFF)/$(PART).v
-	cp $(PART_DIR)/final.spef $(HANDOFF)/$(PART).spef
-	cp $(PART_DIR)/$(PART).lef $(PART_DIR)/$(PART)_slow.lib $(PART_DIR)/$(PART)_typical.lib \
-	  $(PART_DIR)/$(PART)_fast.lib $(HANDOFF)/
-	cp $(PART_DIR)/scan_chains.txt $(HANDOFF)/$(PART)_scan_chains.txt
-	cp $(TOP_DIR)/scan_chains.txt  $(HANDOFF)/$(TOP)_scan_chains.txt
+handoff-sdc: finish-part finish-top
 	for mode in $(MODES); do \
-	  $(part_env) SIGNOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$(PART)_$$mode.sdc \
-	    $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/$(PART)_$$mode.sdc.log 2>&1 || exit 1; \
-	  $(top_env) SIGNOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$(TOP)_$$mode.sdc \
-	    $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/$(TOP)_$$mode.sdc.log 2>&1 || exit 1; \
+	  $(STAGE) $(PART_DIR)/.$(PART)_$$mode.stamp $(PART_DIR)/$(PART)_$$mode.log \
+	    "$(PART_DIR)/final.def $(PART_DIR)/final.spef $(PART_SDC) $(SDC_COMMON) $(SDC_HELPER) $(FLOW_COMMON) flow/$(PART).cfg.tcl flow/handoff_sdc.tcl" \
+	    "$(PART_DIR)/$(PART)_$$mode.sdc" \
+	    $(part_env) SIGNOFF_MODE=$$mode HANDOFF_SDC=$(PART_DIR)/$(PART)_$$mode.sdc $(PNR_RUN) flow/handoff_sdc.tcl || exit 1; \
+	  $(STAGE) $(TOP_DIR)/.$(TOP)_$$mode.stamp $(TOP_DIR)/$(TOP)_$$mode.log \
+	    "$(TOP_DIR)/final.def $(TOP_DIR)/final.spef $(TOP_SDC) $(SDC_COMMON) $(SDC_HELPER) $(TOP_VIEWS) $(FLOW_COMMON) flow/$(TOP).cfg.tcl flow/handoff_sdc.tcl" \
+	    "$(TOP_DIR)/$(TOP)_$$mode.sdc" \
+	    $(top_env) SIGNOFF_MODE=$$mode HANDOFF_SDC=$(TOP_DIR)/$(TOP)_$$mode.sdc $(PNR_RUN) flow/handoff_sdc.tcl || exit 1; \
 	done
+
+# Each view as its name in the hand-off, the file it is copied from and the
+# target that builds that file
+VIEW_FILES   := $(PART).lef:$(PART_DIR)/$(PART).lef:abstract \
+                $(PART)_slow.lib:$(PART_DIR)/$(PART)_slow.lib:abstract \
+                $(PART)_typical.lib:$(PART_DIR)/$(PART)_typical.lib:abstract \
+                $(PART)_fast.lib:$(PART_DIR)/$(PART)_fast.lib:abstract \
+                $(PART).gds:$(PART_DIR)/final.gds:gds-part \
+                $(PART).v:$(PART_DIR)/final.v:finish-part \
+                $(PART).spef:$(PART_DIR)/final.spef:finish-part \
+                $(PART)_scan_chains.txt:$(PART_DIR)/scan_chains.txt:gplace-part \
+                $(TOP).gds:$(TOP_DIR)/final.gds:gds-top \
+                $(TOP).lef:$(TOP_DIR)/$(TOP).lef:abstract-top \
+                $(TOP).v:$(TOP_DIR)/final.v:finish-top \
+                $(TOP).spef:$(TOP_DIR)/final.spef:finish-top \
+                $(TOP)_scan_chains.txt:$(TOP_DIR)/scan_chains.txt:gplace-top \
+                $(foreach level,$(PART) $(TOP),$(foreach mode,$(MODES), \
+                  $(level)_$(mode).sdc:$(BUILD)/$(level)/$(level)_$(mode).sdc:handoff-sdc))
+VIEW_ROW     := printf '%-28s  %-42s  %s\n'
+
+views: gds abstract abstract-top handoff-sdc
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	echo "Hand-off views of $(TOP), written by make views." > $(VIEWS)/README
+	echo >> $(VIEWS)/README
+	$(VIEW_ROW) View Source "Make target" >> $(VIEWS)/README
+	for view in $(VIEW_FILES); do \
+	  IFS=: read -r name source target <<< "$$view"; \
+	  cp $$source $(VIEWS)/$$name || exit 1; \
+	  $(VIEW_ROW) $$name $$source $$target >> $(VIEWS)/README; \
+	done
+	echo >> $(VIEWS)/README
+	echo "IR results are not copied here. They come from the sign-off command's ir check of each level at the functional and the shift load (make signoff, and signoff run signoff/LEVEL.toml -D load=shift), in report.json and ir/ of build/signoff/LEVEL." >> $(VIEWS)/README
+	$(MAKE) check-handoff-sdc THREADS=$(THREADS)
+
+# Each written SDC against the committed one, on the routed database
+check-handoff-sdc:
+	env TIMER="$(PNR_RUN)" SDC_DIR=$(VIEWS) bash tests/handoff_sdc/run_handoff_sdc.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off
