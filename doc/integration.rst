@@ -161,12 +161,54 @@ idle in test modes and are tested by the memory BIST in mode func.
 7 Hand-off
 ==========
 
-The hand-off holds the following, all built by the Makefile from a checkout:
+The hand-off views are built by ``make views`` into ``build/views``. The
+target first runs every layout stage of both levels whose inputs have changed,
+and skips the others. It then copies each view from the stage that wrote it,
+lists the files with their source in ``build/views/README``, and compares the
+written constraints with the committed ones (section 7.2).
 
-* the partition abstract, as LEF and Liberty at the slow and fast corners,
-* the top's GDS, LEF, Liberty, netlist and SPEF,
-* constraints for the modes func, shift and capture at both levels,
-* the chain definitions, with the segments, lockup latches and phase of each
-  chain,
-* the IR results of both levels for the functional and the shift load,
-* the sign-off verdict of each level, with any item still open.
+7.1 How the Views Are Built
+---------------------------
+
+The table gives each view, the stage that writes it and the make target of
+that stage. LEVEL is ``gemv_part`` or ``gemv_engine``, and MODE is ``func``,
+``shift`` or ``capture``.
+
+==============================  ================================================  ===========================
+View                            Source stage                                      Make target
+==============================  ================================================  ===========================
+``gemv_part.lef``               abstract of the routed partition                  ``abstract``
+``gemv_part_slow.lib``          timing model at SS, one session a corner          ``abstract``
+``gemv_part_typical.lib``       timing model at TT                                ``abstract``
+``gemv_part_fast.lib``          timing model at FF                                ``abstract``
+``gemv_part.gds``               routed partition                                  ``gds-part``
+``gemv_engine.gds``             routed top, with the four partitions merged       ``gds-top``
+``gemv_engine.lef``             abstract of the routed top                        ``abstract-top``
+``LEVEL.v``                     netlist of the routed level                       ``finish-part``, ``finish-top``
+``LEVEL.spef``                  parasitics extracted from the routed level        ``finish-part``, ``finish-top``
+``LEVEL_MODE.sdc``              constraints written by the timer                  ``handoff-sdc``
+``LEVEL_scan_chains.txt``       chains as the scan stitching ordered them         ``gplace-part``, ``gplace-top``
+==============================  ================================================  ===========================
+
+Both abstracts block every layer that the level uses over its area, so that a
+router reaches only the pins. The top's VDD and VSS pins are its M9 straps.
+The memories have no layout in the kit and are black boxes in both GDS files.
+IR results are not part of the views. They come from the sign-off command's
+ir check of each level at the functional and the shift load, as reported in
+the output folder of each sign-off run.
+
+7.2 Constraints
+---------------
+
+Each written SDC holds what the timer holds after reading
+``constraints/LEVEL.sdc`` in its mode on the routed database, so it sources no
+other file. The port delays of the committed SDC count from the register
+nearest the mean clock arrival of the built tree. The written SDC names that
+register with ``-reference_pin``, and is therefore valid for this routed
+netlist only. Times are in ps and capacitances in fF, the units of the kit's
+libraries, and the files set no units. The written reasons of the exceptions
+stand only in the committed SDC.
+
+``make check-handoff-sdc`` reads each written SDC and the committed one on the
+same routed database, and fails on any difference in clocks, case analysis,
+port delays or exceptions.
