@@ -27,7 +27,7 @@ SDC_COMMON   := $(wildcard constraints/common.sdc)
 
 FLOW_COMMON  := flow/setup.tcl flow/stage.sh
 PLACE_COMMON := $(FLOW_COMMON) flow/place_settings.tcl flow/control_nets.tcl
-ROUTE_COMMON := $(PLACE_COMMON) flow/report_stage.tcl flow/test_modes.tcl flow/balance_trees.tcl
+ROUTE_COMMON := $(PLACE_COMMON) flow/report_stage.tcl flow/test_modes.tcl flow/balance_trees.tcl flow/mend_hold.tcl
 MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 # GDS merge

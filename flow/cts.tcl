@@ -113,12 +113,12 @@ detailed_placement
 # Constraints after the tree
 # Port delays now count from the registers' mean clock arrival, which the
 # constraints find once the tree is marked as built.
+source [file join [file dirname [info script]] test_modes.tcl]
 set_propagated_clock [all_clocks]
+define_test_scenes
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] test_modes.tcl]
+read_modes
 estimate_parasitics -placement
 if {[llength $config(balance_roots)] > 0} {
   source [file join [file dirname [info script]] balance_trees.tcl]

@@ -9,10 +9,12 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] place_settings.tcl]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] test_modes.tcl]
+define_test_scenes
 unset_dont_use [get_lib_cells */$config(hold_cells)]
 
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults]
 extract_parasitics {*}$extract_args -for_timing
+read_modes
 report_stage 7_eco_before
 
 # Repair on extracted wires
@@ -23,11 +25,20 @@ remove_fillers
 set layers [split $config(signal_layers) -]
 repair_routed_timing \
   -setup_margin $config(setup_margin) \
-  -hold_margin $config(hold_margin) \
+  -hold_margin $config(eco_hold_margin) \
   -extract_args $extract_args \
   -hold_args [list -max_buffer_percent $config(hold_buffers_pct)] \
   -route_args [list -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1]] \
   -skip_antennas
+
+# Ends that the repair left short of hold get delay cells, routed with
+# the fillers' last detailed route below
+extract_parasitics {*}$extract_args -for_timing
+global_route -start_incremental
+source [file join [file dirname [info script]] mend_hold.tcl]
+mend_hold $config(mend_cell) $config(mend_rounds) {}
+global_route -end_incremental
+
 filler_placement $config(fill_cells)
 global_connect
 check_placement -verbose

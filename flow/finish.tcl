@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] place_settings.tcl]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] test_modes.tcl]
+define_test_scenes
 
 # Final database
 # Both are written before extraction, which drops the router's patches.
@@ -24,4 +25,5 @@ write_verilog $results/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $results/final.spef
 read_spef $results/final.spef
+read_modes
 report_stage final

@@ -92,6 +92,11 @@ set config(balance_sample)    400
 set config(setup_margin)      10
 set config(hold_margin)       10
 set config(hold_cells)        {HB*xp67_ASAP7_75t_*}
+# The ECO pads hold to a smaller margin at the top, where the margin for
+# flat timing across partition edges does not apply to the scan paths
+set config(eco_hold_margin)   5
+set config(mend_cell)         HB2xp67_ASAP7_75t_R
+set config(mend_rounds)       4
 # Repairs keep 15% of each slew limit in hand, which covers the step from
 # their estimates to extracted wires (run 07: 0.377 ns against 0.32 at SS).
 set config(slew_margin)       15

@@ -66,6 +66,9 @@ set config(balance_roots)     {}
 set config(setup_margin)      10
 set config(hold_margin)       10
 set config(hold_cells)        {HB*xp67_ASAP7_75t_*}
+set config(eco_hold_margin)   10
+set config(mend_cell)         HB2xp67_ASAP7_75t_R
+set config(mend_rounds)       4
 # Repairs keep 15% of each slew limit in hand, which covers the step from
 # their estimates to extracted wires (run 07: 0.377 ns against 0.32 at SS).
 set config(slew_margin)       15

@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] place_settings.tcl]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] test_modes.tcl]
+define_test_scenes
+estimate_parasitics -placement
+read_modes
 
 # Delay cells
 # The placement stages bar every cell of fractional drive. Its delay
@@ -28,6 +31,8 @@ repair_design -slew_margin $config(slew_margin)
 repair_timing -setup_margin $config(setup_margin) -hold_margin $config(hold_margin) -skip_buffer_removal \
   -max_buffer_percent $config(hold_buffers_pct)
 source [file join [file dirname [info script]] control_nets.tcl]
+source [file join [file dirname [info script]] mend_hold.tcl]
+mend_hold $config(mend_cell) $config(mend_rounds) {estimate_parasitics -global_routing}
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/6_groute.congestion.rpt
 check_placement -verbose
