@@ -150,6 +150,13 @@ if {$mode eq "func"} {
 # scan_in is ever captured. The lockup latch ahead of each scan_in opens on
 # the falling edge, which would otherwise time this unused hop in half a
 # core period across the die. Shift and capture time these paths in full.
+#
+# The kit's scan flop also carries checks at SI that no condition on SE
+# turns off, so the timer would still time each top scan_in port into the
+# first flop of its segment, with the port's func budget, although that flop
+# takes its D input too. Those paths are cut as well. The bench asserts that
+# scan_en stays 0 in every functional run.
 if {$mode eq "func"} {
-    set_false_path -to [get_pins {u_part*/scan_in*}]
+    set_false_path -to   [get_pins {u_part*/scan_in*}]
+    set_false_path -from [get_ports scan_in*]
 }

@@ -110,11 +110,15 @@ waits, with ``vec_tready`` 0, until a buffer is free.
 =======
 
 The supply nets are VDD and VSS. The block takes them from VDD and VSS bumps on
-a 50 um pitch through its M8 and M9 mesh. Each bump has a pad of 16 x 16 um,
-and it feeds the M9 straps of its net at the points under the pad. The IR runs
-place the bumps on a 50 um grid from the die's lower-left corner, VDD and VSS
-alternating in a checkerboard. The chip's bump map must give each net at least
-that density over the block.
+a 50 um pitch through its M8 and M9 mesh. Each bump has a pad of 16 x 16 um.
+The block must be placed so that the chip's bump grid falls 25 um in from its
+lower-left corner in both directions, VDD and VSS alternating in a
+checkerboard, with VDD at column 0 and row 0. The 399 x 290 um die then
+holds 8 columns and 6 rows of bumps, all with their pads inside the die. Each
+pad covers one M9 strap of its own net, a VDD strap just west of the column's
+center line and a VSS strap just east of it, and feeds it at the points under
+the pad. A chip bump map that shifts the grid, or gives either net fewer bumps
+over the block, must be analyzed again.
 
 Static IR is at most 3% of the supply per rail at 1.25 times the load. It is
 shared as 2.5% from bump to partition pin and 0.5% inside a partition, which is
