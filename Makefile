@@ -345,26 +345,13 @@ check-handoff-sdc:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Not part of CI. Every level is rebuilt and signed off, then the project's
-# own checks run. Each step runs even after an earlier one failed, and its
-# name goes into a list. The target fails if the list is not empty. Each step
-# stands on a line of its own, so that make -n runs only the inner makes.
-SIGNOFF_OUT  := $(BUILD)/signoff
-FAILED       := $(SIGNOFF_OUT)/failed_steps.txt
+# Not part of CI. Every level is rebuilt to GDS with its views, then both
+# levels are signed off at both loads and the project's own checks run
+# (flow/signoff_all.sh), which ends with one line for each. SIGNOFF_ARGS
+# reaches the whole runs, for example --record.
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 6
 
-signoff:
-	mkdir -p $(SIGNOFF_OUT)
-	rm -f $(FAILED)
-	$(MAKE) gds THREADS=$(THREADS) || echo gds >> $(FAILED)
-	signoff run signoff/$(PART).toml --out $(SIGNOFF_OUT)/$(PART) -j $(THREADS) || echo signoff_$(PART) >> $(FAILED)
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -j $(THREADS) || echo signoff_$(TOP) >> $(FAILED)
-	env PART_SIGNOFF=$(SIGNOFF_OUT)/$(PART) TOP_SIGNOFF=$(SIGNOFF_OUT)/$(TOP) \
-	  bash tests/flat_timing/run_flat_timing.sh || echo flat_timing >> $(FAILED)
-	bash tests/scan_shift/run_scan_shift.sh || echo scan_shift >> $(FAILED)
-	tclsh tests/slvt_share/slvt_share.tcl $(PART)=$(PART_DIR)/final.v $(TOP)=$(TOP_DIR)/final.v \
-	  || echo slvt_share >> $(FAILED)
-	bash tests/latency/run_latency.sh || echo latency >> $(FAILED)
-	bash tests/four_state/run_four_state.sh || echo four_state >> $(FAILED)
-	$(MAKE) check-floorplan || echo check_floorplan >> $(FAILED)
-	@if [ -s $(FAILED) ]; then echo "make signoff: failed steps: $$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
-	@echo "make signoff: every step passed"
+signoff: gds abstract views
+	env THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
+	  bash flow/signoff_all.sh
