@@ -169,7 +169,7 @@ floorplan-top: $(TOP_SYNTH) abstract
 
 gplace-top: floorplan-top
 	$(STAGE) $(TOP_DIR)/.3_gplace.stamp $(TOP_DIR)/3_gplace.log \
-	  "$(TOP_DIR)/2_scan.def $(TOP_SDC) $(SDC_COMMON) $(PLACE_COMMON) flow/$(TOP).cfg.tcl flow/place_global.tcl flow/scan_stitch.tcl" \
+	  "$(TOP_DIR)/2_scan.def $(TOP_SDC) $(SDC_COMMON) $(PLACE_COMMON) flow/$(TOP).cfg.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/scan_chains.tcl $(PART_DIR)/scan_chains.txt" \
 	  "$(TOP_DIR)/3_gplace.odb" $(top_env) $(PNR_RUN) flow/place_global.tcl
 
 place-top: gplace-top

@@ -36,7 +36,8 @@ set config(max_layer)         M6
 
 # Scan
 set config(scan_chains)       16
-set config(scan_phase)        test_clk
+# The phase is the clock pin, which the top maps to one of its test clocks
+set config(scan_phase)        clk
 set config(scan_end)          port
 
 # Placement

@@ -118,7 +118,7 @@ for {set c 0} {$c < $chains} {incr c} {
 # Stitch
 # ASAP7's scan flop has only QN, so each chain inverts at every flop.
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
-set lines  {}
+set stitched [dict create]
 set detail [open $results/scan_chains.order w]
 foreach end $ends band $order {
   lassign $end index x in_net sink
@@ -142,16 +142,15 @@ foreach end $ends band $order {
     $sink disconnect
     $sink connect $previous
   }
-  lappend lines [list $index $config(scan_phase) [llength $band] \
-    [[lindex $band 0 0] getName] [[lindex $band end 0] getName]]
+  dict set stitched $index [llength $band]
 }
 close $detail
 
 # Chain definitions
-set report [open $results/scan_chains.txt w]
-puts $report [format "%-6s %-10s %7s  %-40s %s" chain phase length first last]
-foreach line [lsort -integer -index 0 $lines] {
-  puts $report [format "%-6d %-10s %7d  %-40s %s" {*}$line]
+# The definitions are traced from the netlist just stitched. A count of own
+# flops that differs from the stitch means a chain was joined wrongly.
+source [file join [file dirname [info script]] scan_chains.tcl]
+if {[lsort -integer -stride 2 -index 0 $own_lengths] ne [lsort -integer -stride 2 -index 0 [dict get $stitched]]} {
+  error "traced chains {$own_lengths} differ from the stitched ones {$stitched}"
 }
-close $report
 puts "scan: $total flops in $chains chains of $base to [expr {$base + ($extra > 0)}]"
