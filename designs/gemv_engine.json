@@ -70,8 +70,8 @@
       "+test=index_busy",
       "+test=bist",
       "+test=prefetch",
-      "+test=scan",
-      "+test=scan +pattern=alternate"
+      "+test=scan +chains=build/gemv_engine/scan_chains.txt",
+      "+test=scan +pattern=alternate +chains=build/gemv_engine/scan_chains.txt"
     ]
   },
   "spec": "doc/spec.rst",

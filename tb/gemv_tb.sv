@@ -1754,26 +1754,104 @@ module gemv_tb;
     expect_idle();
   endtask
 
+  // Chain definitions
+  // Reads the chain lines of the top's definitions file into length and
+  // invert. Returns 0 when the file cannot be opened. A line that cannot be
+  // read, or a chain missing or given twice, fails the run.
+  function automatic bit read_chains(string path, ref int length[SCAN_CHAINS], ref bit invert[SCAN_CHAINS]);
+    int    handle;
+    int    number;
+    int    count;
+    int    chain;
+    int    chain_length;
+    bit    defined[SCAN_CHAINS];
+    string line;
+    string kind;
+    string in_pin;
+    string out_pin;
+    string chain_invert;
+
+    foreach (defined[c]) begin
+      defined[c] = 0;
+    end
+    if (path == "") begin
+      return 0;
+    end
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 0;
+    end
+    number = 0;
+    count  = 0;
+    while ($fgets(line, handle) > 0) begin
+      number++;
+      if ($sscanf(line, "%s", kind) < 1 || kind.substr(0, 0) == "#") begin
+        continue;
+      end
+      if (kind == "level" || kind == "segment" || kind == "lockup") begin
+        continue;
+      end
+      if (kind != "chain"
+          || $sscanf(line, "%s %d %s %s %d %s", kind, chain, in_pin, out_pin, chain_length, chain_invert) != 6
+          || chain < 0 || chain >= SCAN_CHAINS || chain_length < 0 || (chain_invert != "0" && chain_invert != "1")
+          || in_pin != $sformatf("scan_in[%0d]", chain) || out_pin != $sformatf("scan_out[%0d]", chain)
+          || defined[chain]) begin
+        fail($sformatf("%s line %0d cannot be read as a chain of this bench: %s", path, number, line));
+        continue;
+      end
+      defined[chain] = 1;
+      length[chain]  = chain_length;
+      invert[chain]  = chain_invert == "1";
+      count++;
+    end
+    $fclose(handle);
+    if (count != SCAN_CHAINS) begin
+      fail($sformatf("%s defines %0d of the %0d chains", path, count, SCAN_CHAINS));
+    end
+    return 1;
+  endfunction
+
+  function automatic string polarity(bit inverted);
+    if (inverted) begin
+      return "inverted";
+    end
+    return "true";
+  endfunction
+
   // Shift mode with random chain data. Each chain must return its scan_in
-  // stream on scan_out after a fixed number of shifts, its length, which is
-  // found from the stream because it differs between RTL and netlists.
+  // stream on scan_out after a fixed number of shifts, true or inverted.
+  // The delay and polarity are found from the stream and then held to the
+  // chain definitions that +chains names. RTL and the synthesized netlist
+  // have no stitched flops, so their chains are the lockup latches alone,
+  // with true polarity, and need no definitions. The latches alone take one
+  // shift (LATCH_SHIFTS), because scan_out is sampled before phase 3 opens
+  // the last latch.
+  // Any other delay or polarity needs the definitions and must match each
+  // chain's length and inversion exactly.
   // With +pattern=alternate every chain is then filled with 0101, so that
   // each scan flop toggles on every shift, and the shift load is timed.
   task automatic run_scan();
-    localparam int WINDOW      = 64;
-    localparam int LIMIT       = 6000;
-    localparam int LOAD_SHIFTS = 200;
-    bit   sent     [SCAN_CHAINS][$];
-    logic seen     [SCAN_CHAINS][$];
-    int   delay    [SCAN_CHAINS];
-    int   verified [SCAN_CHAINS];
-    int   locked;
-    int   shortest;
-    int   longest;
-    bit   alternate;
-    int   pattern_start;
-    int   load_start;
-    int   stop;
+    localparam int WINDOW       = 64;
+    localparam int LIMIT        = 6000;
+    localparam int LOAD_SHIFTS  = 200;
+    localparam int LATCH_SHIFTS = 1;
+    bit    sent     [SCAN_CHAINS][$];
+    logic  seen     [SCAN_CHAINS][$];
+    int    delay    [SCAN_CHAINS];
+    bit    inverted [SCAN_CHAINS];
+    int    verified [SCAN_CHAINS];
+    int    length   [SCAN_CHAINS];
+    bit    invert   [SCAN_CHAINS];
+    string chains_file;
+    bit    defined;
+    bit    stitched;
+    int    locked;
+    int    shortest;
+    int    longest;
+    bit    alternate;
+    int    pattern_start;
+    int    load_start;
+    int    stop;
 
     core_rst_n           = 1'b1;
     fabric_rst_n         = 1'b1;
@@ -1782,8 +1860,13 @@ module gemv_tb;
     ahb_hwdata = '0;
     foreach (delay[c]) begin
       delay[c]    = -1;
+      inverted[c] = 0;
       verified[c] = 0;
     end
+    if (!$value$plusargs("chains=%s", chains_file)) begin
+      chains_file = "";
+    end
+    defined       = read_chains(chains_file, length, invert);
     locked        = 0;
     alternate     = $test$plusargs("pattern=alternate");
     pattern_start = -1;
@@ -1808,22 +1891,24 @@ module gemv_tb;
         seen[c].push_back(scan_out[c]);
         if (delay[c] < 0 && n >= WINDOW - 1) begin
           int candidate;
-          bit match;
-          candidate = n - WINDOW + 1;
-          match     = 1;
+          bit true_match;
+          bit inverted_match;
+          candidate      = n - WINDOW + 1;
+          true_match     = 1;
+          inverted_match = 1;
           for (int j = 0; j < WINDOW; j++) begin
-            if (seen[c][candidate + j] !== logic'(sent[c][j])) begin
-              match = 0;
-              break;
-            end
+            true_match     &= seen[c][candidate + j] === logic'(sent[c][j]);
+            inverted_match &= seen[c][candidate + j] === logic'(!sent[c][j]);
           end
-          if (match) begin
-            delay[c] = candidate;
+          if (true_match || inverted_match) begin
+            delay[c]    = candidate;
+            inverted[c] = inverted_match;
           end
         end else if (delay[c] >= 0) begin
-          if (seen[c][n] !== logic'(sent[c][n - delay[c]])) begin
-            fail($sformatf("chain %0d: shift %0d gave %b, expected bit %0d of scan_in, %b",
-                           c, n, seen[c][n], n - delay[c], sent[c][n - delay[c]]));
+          if (seen[c][n] !== logic'(sent[c][n - delay[c]] ^ inverted[c])) begin
+            fail($sformatf("chain %0d: shift %0d gave %b, expected bit %0d of scan_in %s, %b",
+                           c, n, seen[c][n], n - delay[c], polarity(inverted[c]),
+                           sent[c][n - delay[c]] ^ inverted[c]));
           end
           verified[c]++;
         end
@@ -1856,17 +1941,37 @@ module gemv_tb;
       end
     end
 
+    // Delay and polarity against the definitions
     shortest = LIMIT;
     longest  = 0;
+    stitched = 0;
     foreach (delay[c]) begin
       if (delay[c] < 0) begin
-        fail($sformatf("chain %0d: scan_in stream not seen on scan_out within %0d shifts", c, LIMIT));
-      end else begin
-        shortest = (delay[c] < shortest) ? delay[c] : shortest;
-        longest  = (delay[c] > longest) ? delay[c] : longest;
+        fail($sformatf("chain %0d: scan_in stream not seen on scan_out within %0d shifts, true or inverted", c, LIMIT));
+        continue;
+      end
+      shortest = (delay[c] < shortest) ? delay[c] : shortest;
+      longest  = (delay[c] > longest) ? delay[c] : longest;
+      stitched |= delay[c] != LATCH_SHIFTS || inverted[c];
+    end
+    if (stitched && !defined) begin
+      fail($sformatf("the chains hold stitched flops, but no chain definitions could be read from '%s' (+chains)",
+                     chains_file));
+    end
+    foreach (delay[c]) begin
+      if (delay[c] >= 0) begin
+        $display("scan: chain %0d, %0d flops, %s", c, delay[c] - LATCH_SHIFTS, polarity(inverted[c]));
+      end
+      if (stitched && defined && delay[c] >= 0
+          && (delay[c] - LATCH_SHIFTS != length[c] || inverted[c] != invert[c])) begin
+        fail($sformatf("chain %0d: %0d flops %s, but %s defines %0d flops %s", c, delay[c] - LATCH_SHIFTS,
+                       polarity(inverted[c]), chains_file, length[c], polarity(invert[c])));
       end
     end
     $display("scan: %0d chains, %0d to %0d shifts from scan_in to scan_out", SCAN_CHAINS, shortest, longest);
+    if (!stitched) begin
+      $display("scan: no stitched flops, so the chain definitions were not needed");
+    end
   endtask
 
   // ==========================================================================
