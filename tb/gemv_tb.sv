@@ -1824,8 +1824,8 @@ module gemv_tb;
   // chain definitions that +chains names. RTL and the synthesized netlist
   // have no stitched flops, so their chains are the lockup latches alone,
   // with true polarity, and need no definitions. The latches alone take one
-  // shift (LATCH_SHIFTS), because scan_out is sampled before phase 3 opens
-  // the last latch.
+  // shift (LATCH_SHIFTS), because a bit waits at the latch into partition 2,
+  // which opens at 7.5 ns, after scan_out is sampled.
   // Any other delay or polarity needs the definitions and must match each
   // chain's length and inversion exactly.
   // With +pattern=alternate every chain is then filled with 0101, so that
