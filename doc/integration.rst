@@ -170,3 +170,72 @@ The hand-off holds the following, all built by the Makefile from a checkout:
   chain,
 * the IR results of both levels for the functional and the shift load,
 * the sign-off verdict of each level, with any item still open.
+
+8 Scan Chain File
+=================
+
+Each level has a chain definition file, written by the flow when it stitches
+the chains after global placement and traced from the stitched netlist. The
+hand-off holds both, as ``gemv_part_scan_chains.txt`` and
+``gemv_engine_scan_chains.txt``. Later stages add only buffers to the chains,
+so the definitions hold for the routed netlist. The top's file describes the
+16 full chains from pin to pin, with the partition chains taken from the
+partition's file.
+
+The file is plain text with one record a line and fields separated by
+spaces. Lines that start with ``#`` are comments. A ``level`` record names the
+module. Each chain has one ``chain`` record, followed by its ``segment`` and
+``lockup`` records in the order in which data passes them from ``scan_in`` to
+``scan_out``. The records have the following fields, in this order.
+
+=========  =====================================================================
+Record     Fields
+=========  =====================================================================
+level      module name
+chain      chain index, scan input pin, scan output pin, length, inversion
+segment    chain index, module, instance, test clock, length, first flop,
+           last flop
+lockup     chain index, latch instance, test clock
+=========  =====================================================================
+
+The fields have the meanings below.
+
+===========  ===================================================================
+Field        Meaning
+===========  ===================================================================
+length       Scan flops on the chain or segment, equal to the number of shifts
+             from ``scan_in`` to ``scan_out``.
+inversion    1 when ``scan_out`` returns the complement of ``scan_in``, else 0.
+             Every scan flop (SDFH, with only QN) inverts, as does any inverter
+             on the path.
+module       Module whose flops form the segment.
+instance     Partition instance of the segment, ``-`` for the level's own flops.
+test clock   Top test clock port that clocks the segment or latch. The
+             partition's own file gives its clock pin ``clk``, which the top
+             maps to the partition's test clock.
+first, last  Netlist names of the segment's first and last flop, inside the
+             module.
+===========  ===================================================================
+
+Chain i of the top passes the elements below in order. Lockup latches add no
+shift, since each is open while its clock is low.
+
+=====  ==========================  ===========================================  =============
+Order  Record                      Element                                      Test clock
+=====  ==========================  ===========================================  =============
+1      segment                     top flops of chain i                         ``test_clk0``
+2      lockup                      ``g_chain[i].u_lockup_top/u_latch``          ``test_clk0``
+3      segment                     ``u_part0`` chain i                          ``test_clk0``
+4      lockup                      ``g_chain[i].g_hop[0].u_lockup/u_latch``     ``test_clk0``
+5      segment                     ``u_part1`` chain i                          ``test_clk1``
+6      lockup                      ``g_chain[i].g_hop[1].u_lockup/u_latch``     ``test_clk1``
+7      segment                     ``u_part2`` chain i                          ``test_clk2``
+8      lockup                      ``g_chain[i].g_hop[2].u_lockup/u_latch``     ``test_clk2``
+9      segment                     ``u_part3`` chain i                          ``test_clk3``
+=====  ==========================  ===========================================  =============
+
+A bit on ``scan_in[i]`` at the rising edge of ``test_clk0`` in shift 1 reaches
+``scan_out[i]`` after the rising edge of ``test_clk3`` in shift N, where N is
+the chain's length, and it is complemented when the inversion is 1. In the
+routed design the chains hold 2221 to 2226 flops, and chains 3 and 4, which
+hold an odd number, are inverted.
