@@ -113,12 +113,17 @@ if {$config(scan_end) ne "port"} {
       }
       segment {
         lassign $fields - index - - phase length first last
-        dict with part_chains $part_in($index) {
-          lappend segments [list $phase $length $first $last]
-        }
+        set entry [dict get $part_chains $part_in($index)]
+        dict lappend entry segments [list $phase $length $first $last]
+        dict set part_chains $part_in($index) $entry
       }
       lockup {
         error "$part_file: chain [lindex $fields 1] has a lockup latch, which the top cannot map"
+      }
+      default {
+        if {[llength $fields] > 0 && ![string match #* [lindex $fields 0]]} {
+          error "$part_file: cannot read the line: $line"
+        }
       }
     }
   }
