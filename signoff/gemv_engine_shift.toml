@@ -11,7 +11,7 @@ part_report = "build/signoff/gemv_part-shift/report.json"
 # once every chain is full. Test mode holds every macro's enable low.
 [power]
 mode     = "shift"
-workload = "test=scan,pattern=alternate"
+workload = "test=scan,pattern=alternate,chains=scan_chains.txt"
 from_ns  = "shift_load_start_ns"
 to_ns    = "shift_load_end_ns"
 
