@@ -75,25 +75,77 @@ module scan_shift_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Chain lengths and pattern
+  // Chain definitions and pattern
   // --------------------------------------------------------------------------
 
   int length [CHAINS];
+  bit invert [CHAINS];
   int bits = 256;
   int longest = 0;
   bit pattern [CHAINS][];
   bit seen    [CHAINS][];
 
+  // Only the chain lines are read. Segment, lockup and level lines are
+  // skipped, and any other line fails.
+  function automatic bit read_chains(string path);
+    int    handle;
+    int    number = 0;
+    int    chain;
+    int    chain_length;
+    bit    defined [CHAINS];
+    string line;
+    string kind;
+    string in_pin;
+    string out_pin;
+    string chain_invert;
+
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $display("SCAN SHIFT FAIL: cannot open the chain definitions '%s'", path);
+      return 0;
+    end
+    while ($fgets(line, handle) > 0) begin
+      number++;
+      if ($sscanf(line, "%s", kind) < 1 || kind.substr(0, 0) == "#"
+          || kind == "level" || kind == "segment" || kind == "lockup") begin
+        continue;
+      end
+      if (kind != "chain"
+          || $sscanf(line, "%s %d %s %s %d %s", kind, chain, in_pin, out_pin, chain_length, chain_invert) != 6
+          || chain < 0 || chain >= CHAINS || chain_length < 1 || (chain_invert != "0" && chain_invert != "1")
+          || in_pin != $sformatf("scan_in[%0d]", chain) || out_pin != $sformatf("scan_out[%0d]", chain)
+          || defined[chain]) begin
+        $display("SCAN SHIFT FAIL: %s line %0d cannot be read: %s", path, number, line);
+        $fclose(handle);
+        return 0;
+      end
+      defined[chain] = 1;
+      length[chain]  = chain_length;
+      invert[chain]  = chain_invert == "1";
+    end
+    $fclose(handle);
+    for (chain = 0; chain < CHAINS; chain++) begin
+      if (!defined[chain]) begin
+        $display("SCAN SHIFT FAIL: %s defines no chain %0d", path, chain);
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   initial begin
-    int seed = 1;
+    int seed;
+    string path;
+    seed = 1;
+    path = "";
     void'($value$plusargs("bits=%d", bits));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("chains=%s", path));
     void'($urandom(seed));
+    if (!read_chains(path)) begin
+      $finish;
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
-        $display("SCAN SHIFT FAIL: no length for chain %0d", chain);
-        $finish;
-      end
       longest = length[chain] > longest ? length[chain] : longest;
       pattern[chain] = new[bits];
       for (int index = 0; index < bits; index++) begin
@@ -135,15 +187,14 @@ module scan_shift_tb;
   // Result
   // --------------------------------------------------------------------------
 
-  // A chain of N flops returns bit k in the sample of cycle k + N. Each
-  // scan flop inverts, so an odd chain returns the complement. Another
-  // delay that matches is reported, to tell a missing lockup latch (one
-  // cycle early) from a broken chain.
-  function automatic int errors(int chain, int delay);
+  // A chain of N flops returns bit k in the sample of cycle k + N, inverted
+  // when its definition says so. Another delay or the other polarity that
+  // matches is reported, to tell a missing lockup latch (one cycle early)
+  // or a wrong definition from a broken chain.
+  function automatic int errors(int chain, int delay, bit inverted);
     int count = 0;
-    bit invert = 1'(length[chain]);
     for (int index = 0; index < bits; index++) begin
-      count += int'(seen[chain][index + delay] != (pattern[chain][index] ^ invert));
+      count += int'(seen[chain][index + delay] != (pattern[chain][index] ^ inverted));
     end
     return count;
   endfunction
@@ -151,16 +202,21 @@ module scan_shift_tb;
   function automatic void judge();
     int failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int wrong = errors(chain, length[chain]);
+      int wrong = errors(chain, length[chain], invert[chain]);
       if (wrong == 0) begin
-        $display("CHAIN %0d length %0d: %0d bits returned after %0d shifts", chain, length[chain], bits, length[chain]);
+        $display("CHAIN %0d length %0d invert %0d: %0d bits returned after %0d shifts", chain, length[chain],
+                 invert[chain], bits, length[chain]);
         continue;
       end
       failed++;
       $display("SCAN SHIFT FAIL: chain %0d length %0d: %0d of %0d bits wrong", chain, length[chain], wrong, bits);
       for (int delay = 1; delay <= longest + 1; delay++) begin
-        if (delay != length[chain] && errors(chain, delay) == 0) begin
+        if (delay != length[chain] && errors(chain, delay, invert[chain]) == 0) begin
           $display("SCAN SHIFT FAIL: chain %0d returns the pattern after %0d shifts instead", chain, delay);
+        end
+        if (errors(chain, delay, !invert[chain]) == 0) begin
+          $display("SCAN SHIFT FAIL: chain %0d returns the pattern with invert %0d after %0d shifts, against its definition",
+                   chain, !invert[chain], delay);
         end
       end
     end
