@@ -188,6 +188,10 @@ for {set i 0} {$i < $config(scan_chains)} {incr i} {
     }
     set inst [$object getInst]
     set where [$inst getName]
+    if {[dict exists $on_chain $where]} {
+      error "chain $i: loops back to $where"
+    }
+    dict set on_chain $where 1
     if {$kind eq "latch"} {
       lappend records [list lockup $i $where [scan_clock_port [$inst findITerm CLK]]]
       set net [[$inst findITerm Q] getNet]
