@@ -1623,6 +1623,44 @@ module gemv_tb;
     expect_idle();
   endtask
 
+  // One bank of one partition gets a stuck bit in one word, and BIST must
+  // report that bank alone. The fault is cleared before the run ends.
+  task automatic run_bist_fault();
+    int            part;
+    int            bank;
+    logic [31:0]   value;
+    ahb_response_t response;
+    int            polls;
+
+    part = $urandom_range(PARTS - 1);
+    bank = $urandom_range(3);
+    sram_model_pkg::fault_scope   = $sformatf("dut.u_part%0d.", part);
+    sram_model_pkg::fault_macro   = $sformatf("g_bank[%0d].u_bank.u_macro", bank);
+    sram_model_pkg::fault_address = $urandom_range(255);
+    sram_model_pkg::fault_bit     = $urandom_range(127);
+    sram_model_pkg::fault_value   = 1'($urandom);
+    $display("bist: bit %0d of word %0d stuck at %0d in bank %0d of partition %0d",
+             sram_model_pkg::fault_bit, sram_model_pkg::fault_address, sram_model_pkg::fault_value,
+             bank, part);
+
+    ahb_write(BIST_CTRL, 32'h1, response);
+    if (response != AHB_OKAY) begin
+      fail($sformatf("BIST start with a stuck bit answered %s", response.name()));
+    end
+    polls = 0;
+    do begin
+      wait_fabric_cycles(100);
+      read_register(BIST_STATUS, value);
+      polls++;
+    end while (!value[31] && polls < 100);
+    if (value[31:30] !== 2'b10 || value[18:0] !== 19'(1 << (4 * part + bank))) begin
+      fail($sformatf("BIST_STATUS %h with bank %0d of partition %0d stuck, expected fail bit %0d alone",
+                     value, bank, part, 4 * part + bank));
+    end
+
+    sram_model_pkg::fault_macro = "";
+  endtask
+
   task automatic run_bist();
     gemv_vector    vector;
     gemv_strip     strip;
@@ -1657,6 +1695,8 @@ module gemv_tb;
     // a write without the start bit does nothing
     ahb_write(BIST_CTRL, 32'h0, response);
     expect_register(BIST_STATUS, 32'h0, 32'hC000_0000);
+
+    run_bist_fault();
 
     // idle start
     ahb_write(BIST_CTRL, 32'h1, response);
@@ -1752,6 +1792,49 @@ module gemv_tb;
       fail($sformatf("tile interval %0.3f with full rings, above %0.1f", interval, TILE_GOAL));
     end
     expect_idle();
+  endtask
+
+  // BIST is started in functional mode and runs on into shift, so the banks
+  // are asked for accesses that test_mode must hold off.
+  task automatic start_test_mode_accesses();
+    longint unsigned count;
+    ahb_response_t   response;
+
+    start_engine();
+    ahb_write(BIST_CTRL, 32'h1, response);
+    if (response != AHB_OKAY) begin
+      fail($sformatf("BIST start before shift answered %s", response.name()));
+    end
+    count = sram_model_pkg::accesses;
+    wait_core_cycles(8);
+    if (sram_model_pkg::accesses == count) begin
+      fail("no macro access while BIST runs before shift");
+    end
+
+    // the ports now move on test clock edges
+    protocol_armed = 0;
+    @(negedge core_clk);
+  endtask
+
+  // A clock edge in the same step as the rise of test_mode may still reach
+  // the macros, so the count starts 1 ns later.
+  longint unsigned accesses_at_test_mode;
+  bit              test_mode_seen;
+
+  task automatic note_test_mode_accesses();
+    wait (test_mode === 1'b1);
+    #1;
+    accesses_at_test_mode = sram_model_pkg::accesses;
+    test_mode_seen        = 1;
+  endtask
+
+  task automatic check_test_mode_accesses();
+    if (!test_mode_seen) begin
+      fail("test_mode never rose");
+    end else if (sram_model_pkg::accesses != accesses_at_test_mode) begin
+      fail($sformatf("%0d macro accesses while test_mode was 1",
+                     sram_model_pkg::accesses - accesses_at_test_mode));
+    end
   endtask
 
   // Shift mode with random chain data. Each chain must return its scan_in
@@ -1891,6 +1974,7 @@ module gemv_tb;
     vector_noise         = 0;
     scan_shift           = 1'b0;
     scan_data            = '0;
+    test_mode_seen       = 0;
     first_weight_cycle   = -1;
     first_commit_cycle   = -1;
     last_result_cycle    = -1;
@@ -1942,7 +2026,16 @@ module gemv_tb;
       "index_busy":   run_index_busy();
       "bist":         run_bist();
       "prefetch":     run_prefetch();
-      "scan":         run_scan();
+      "scan": begin
+        if (!$test$plusargs("pattern=alternate")) begin
+          start_test_mode_accesses();
+        end
+        fork
+          note_test_mode_accesses();
+        join_none
+        run_scan();
+        check_test_mode_accesses();
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
