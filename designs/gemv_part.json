@@ -14,7 +14,8 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": ["+test=workload", "+test=sparse", "+test=lanes", "+test=short_vector", "+test=stalls",
-                  "+test=core_reset", "+test=fabric_reset", "+test=index_busy", "+test=bist", "+test=prefetch"]
+                  "+test=core_reset", "+test=fabric_reset", "+test=index_busy", "+test=bist", "+test=prefetch",
+                  "+test=scan"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/gemv_model.sv",
