@@ -6,6 +6,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${BENCH_DIR:-$root/build/tb/bench}
+build_hook=${SIM_BUILD_HOOK:-$root/tools/hooks/sim_build.sh}
 hook=${FOUR_STATE_HOOK:-$root/tools/hooks/sim_four_state.sh}
 period=1.111
 runs=(workload sparse lanes short_vector stalls core_reset fabric_reset index_busy bist prefetch scan)
@@ -39,9 +40,11 @@ fi
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-verilator --binary --timing -j 4 --top-module gemv_tb \
-  -Wno-fatal -Wno-lint -Wno-style \
-  --Mdir "$work/obj" -f "$work/files.f" > "$work/build.log" 2>&1 \
+if [ ! -x "$build_hook" ]; then
+  echo "no simulator build hook at $build_hook"
+  exit 1
+fi
+THREADS=4 "$build_hook" "$work/files.f" gemv_tb "$work" > "$work/build.log" 2>&1 \
   || { tail -30 "$work/build.log"; echo "build failed"; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -63,7 +66,7 @@ for run in "${runs[@]}"; do
   log=$work/$run.log
   start=$(date +%s.%N)
   status=0
-  timeout 120 "$work/obj/Vgemv_tb" "+test=$run" "+period_ns=$period" > "$log" 2>&1 || status=$?
+  timeout 120 "$work/gemv_tb" "+test=$run" "+period_ns=$period" > "$log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   if [ "$status" -eq 0 ] && check_log "$log"; then
     verdict=pass
