@@ -28,6 +28,7 @@ Run   Level        Stage reached       WNS (ps)   TNS (ps)  Hold (ps)   Overflow
 07    gemv_part    sign-off            +73.6      0         +8.6        none       0         16,988       ``07_whole_signoff.rst``
 07    gemv_engine  sign-off            met        0         -174.6      none       0         115,642      ``07_whole_signoff.rst``
 08    gemv_engine  sign-off, 5 checks  met        0         -95.9       none       0         115,642      ``08_flow_fixes.rst``
+09    both         bench, mutants      n/a        n/a       n/a         n/a        n/a       n/a          ``09_bench_faults.rst``
 ====  ===========  ==================  =========  ========  ==========  =========  ========  ===========  ================================
 
 Runs 02 and 03 report the layout tool's own timing; run 04 is the sign-off
