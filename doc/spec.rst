@@ -348,6 +348,75 @@ its constraints name ``core_clk`` in mode func and ``test_clk`` in shift and
 capture. Clock gates are ``clock_gate`` wrappers around ICGx1_ASAP7_75t_R, with
 ``scan_en`` as test enable, and synchronizers are ``sync_2ff`` wrappers.
 
+4.1 Clock Skew Between Levels
+-----------------------------
+
+Each level times its side of a partition pin against the partition's port
+budgets, which count from the mean clock arrival at that level's registers.
+A difference between the insertion delay of a top register and that of the
+partition register at the other end of the same path is seen only when both
+levels are timed together. Skew is taken as the capture register's insertion
+delay minus the launch register's, with the late arrival on one side and the
+early arrival on the other, so that it includes the 5% derates.
+
+The budgets leave the other level an external share E of each cycle at a
+pin: the input or output delay less any phase offset between the clocks of
+the two sides. In func E is 444 ps for inputs and 667 ps for outputs. In
+shift and capture a functional port keeps 500 ps of its 8000 ps beyond the
+7.5 ns offset. A partition's ``scan_in`` keeps 1000 ps of its 6000 ps beyond
+the 5 ns at which the lockup latch of partition 0 opens, and ``scan_out``
+keeps all of its 3000 ps. In func every scan port has 444 ps.
+
+The minimum delay at every pin is 0 ps, and both levels keep 8 ps of hold
+uncertainty, so a capture clock that trails the launch clock must be covered
+by delay on the launching side. For an input the launch register's own
+clock-to-output gives part of it, and the rest must be added on the top's
+wire. That delay takes k times as long at the slow corner and falls into the
+same external share, which also carries the launch register's clock-to-output
+or the capture register's setup. A launch clock that trails the capture
+clock is taken out of the external share directly. The bounds are then as
+follows, with the wire itself left as margin.
+
+* Hold, inputs: t_cq,FF + (E - t_cq,SS) / k.
+* Hold, outputs: (E - t_su,SS) / k.
+* Setup, inputs: E - t_cq,SS.
+* Setup, outputs: E - t_su,SS.
+
+The cell figures are the kit's at 20 ps clock slew and 2.88 fF load, with the
+derates applied. k is the ratio of the BUFx2_ASAP7_75t_R delay at SS to that
+at FF (2.0), times 1.05 / 0.95. The hold time of both cells is below 2 ps at
+FF and is left out.
+
+=======================  ==========  ==========  ============
+Register                 t_cq,SS     t_cq,FF     t_su,SS
+=======================  ==========  ==========  ============
+SDFHx1_ASAP7_75t_R       104 ps      45 ps       36 ps
+DLLx1_ASAP7_75t_R        87 ps       30 ps       17 ps
+=======================  ==========  ==========  ============
+
+The scan ports are launched and captured by the lockup latches, and all
+other ports by scan flops, with k = 2.2. The table gives the bounds in ps
+for each mode and kind of pin. A group of pins passes when its worst hold
+skew is at most the hold bound and its worst setup skew, the launch clock
+trailing the capture clock, is at most the setup bound.
+
+=======  ========  ====  =====
+Mode     Pins      Hold  Setup
+=======  ========  ====  =====
+func     input     199   340
+func     output    286   631
+func     scan_in   192   357
+func     scan_out  194   427
+shift    input     225   396
+shift    output    210   464
+shift    scan_in   445   913
+shift    scan_out  1355  2983
+capture  input     225   396
+capture  output    210   464
+capture  scan_in   445   913
+capture  scan_out  1355  2983
+=======  ========  ====  =====
+
 5 Resets
 ========
 
