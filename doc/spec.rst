@@ -578,9 +578,30 @@ Utilization counts standard cells and macros against the core area.
 The supply is VDD and VSS. Each partition builds its grid on M1 to M6 and
 brings it out as M6 block pins. The top straps M7 over the partitions, and M8
 and M9 carry the mesh from VDD and VSS bumps on a 50 um pitch, which are the IR
-sources. Each bump feeds the M9 straps of its net at the points under its pad,
-whose size *GEMV Engine Integration Notes*, section 5, states. M8 and M9 are
-dense over the partitions, which have no grid above M6.
+sources. The bumps lie on that pitch with the first row and column 25 um in
+from the die's lower-left corner, VDD where the column and row numbers add up
+to an even number and VSS elsewhere. Each 16 x 16 um pad covers one M9 strap of
+its own net, a VDD strap just west of the column's center line and a VSS strap
+just east of it, and feeds it at the points under the pad. M7 is the only path
+from the mesh down to a partition, so its straps over the partitions stand
+twice as dense as the top logic alone needs. The grid of the top is listed
+below.
+
+=====  ==========  ============  ==============  ==================================
+Layer  Direction   Width (um)    Pitch (um)      Role
+=====  ==========  ============  ==============  ==================================
+M1     horizontal  0.018         0.54            cell rails
+M2     horizontal  0.018         0.54            cell rails
+M5     vertical    0.12          2.16            rails to M6
+M6     horizontal  0.288         4.32            top logic, partition pins below
+M7     vertical    0.544         5.4             over the whole die
+M8     horizontal  2.0           6.0             mesh
+M9     vertical    6.5           50              one strap of each net a bump column
+=====  ==========  ============  ==============  ==================================
+
+Each pitch holds one strap of each net. The feed points of every bump are
+generated from the bump pattern and the M9 straps of the floorplan, so that no
+bump is left without a strap of its net.
 
 Static IR is at most 3% of the supply per rail at 1.25 times the load. Because
 the drops of the two levels add, the budget is shared out as 2.5% for the top,
@@ -592,8 +613,31 @@ The peak functional load is a fully dense strip with both weight ports busy
 every cycle. The shift load toggles every scan flop each cycle while the macros
 idle. A macro counts 3.5 mW when accessed every cycle and 0.4 mW when idle. In
 a dense strip each cycle writes one pair and reads the other, and all 16 banks
-count as accessed. Counting both vector buffers as accessed and the index as
-idle, the macros add about 63 mW to the peak load and 7.6 mW to the shift load.
+count as accessed. Both vector buffers and the index take bursts of one access
+a cycle while the next vector or strip index is loaded, so all three count as
+accessed too, which bounds their share. The macros then add 19 x 3.5 = 66.5 mW
+to the peak load and 19 x 0.4 = 7.6 mW to the shift load.
+
+The power analysis adds a fixed figure to each macro's Liberty power, which
+already counts the macro's clock pin, leakage and the accesses of the
+workload. The figure is the macro's power above less the smallest Liberty
+power of that macro type in that load, rounded up with 0.02 mW to spare in the
+functional load and 0.01 mW in the shift load, so that no macro counts less
+than its power above. The table gives the Liberty power of the runs that set
+the figures (run 07).
+
+=================  ========  ======================  ===========
+Macro              Load      Liberty power (mW)      Added (mW)
+=================  ========  ======================  ===========
+bank               func      2.603 to 2.662          0.92
+vector buffer      func      2.548 to 2.555          0.98
+index              func      2.548                   0.98
+bank               shift     0.399                   0.01
+vector buffer      shift     not measured, 0.399     0.01
+                             as the banks
+index              shift     not measured, 0.399     0.01
+                             as the banks
+=================  ========  ======================  ===========
 
 9 Performance
 =============
