@@ -102,6 +102,9 @@ gplace-part: floorplan-part
 	$(STAGE) $(PART_DIR)/.3_gplace.stamp $(PART_DIR)/3_gplace.log \
 	  "$(PART_DIR)/2_scan.def $(PART_SDC) $(SDC_COMMON) $(PLACE_COMMON) flow/$(PART).cfg.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/scan_chains.tcl" \
 	  "$(PART_DIR)/3_gplace.odb" $(part_env) $(PNR_RUN) flow/place_global.tcl
+	$(STAGE) $(PART_DIR)/.bench_chains.stamp $(PART_DIR)/bench_chains.log \
+	  "$(PART_DIR)/scan_chains.txt flow/part_bench_chains.py" "$(PART_DIR)/scan_chains_bench.txt" \
+	  python3 flow/part_bench_chains.py $(PART_DIR)/scan_chains.txt $(PART_DIR)/scan_chains_bench.txt
 
 place-part: gplace-part
 	$(STAGE) $(PART_DIR)/.4_place.stamp $(PART_DIR)/4_place.log \

@@ -15,7 +15,7 @@
     "instance": "dut.u_part0",
     "plusargs": ["+test=workload", "+test=sparse", "+test=lanes", "+test=short_vector", "+test=stalls",
                   "+test=core_reset", "+test=fabric_reset", "+test=index_busy", "+test=bist", "+test=prefetch",
-                  "+test=scan"]
+                  "+test=scan +chains=build/gemv_part/scan_chains_bench.txt"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/gemv_model.sv",
