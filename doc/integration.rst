@@ -194,6 +194,17 @@ View                            Source stage                                    
 ``LEVEL_scan_chains.txt``       chains as the scan stitching ordered them         ``gplace-part``, ``gplace-top``
 ==============================  ================================================  ===========================
 
+The partition's three timing models serve every mode of the top. They are
+written from ``constraints/gemv_part.sdc`` with ``scan_en`` and ``test_mode``
+left free, without the case analysis of any one mode, and without a driving
+cell on the clock ports. Each model therefore holds the functional arcs and
+the scan arcs together: setup and hold at ``scan_in`` and clock-to-output at
+``scan_out``, against each partition's test clock. The top's func, shift and
+capture runs read the same three files, and its own case analysis selects the
+arcs of each mode. Each corner is written in a session of its own, so that the
+fast model carries only fast delays. ``tests/scan_checks`` shows in the top's
+shift timing that every partition's ``scan_in`` has a setup and a hold check.
+
 Both abstracts block every layer that the level uses over its area, so that a
 router reaches only the pins. The top's VDD and VSS pins are its M9 straps.
 The memories have no layout in the kit and are black boxes in both GDS files.

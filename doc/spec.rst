@@ -548,13 +548,17 @@ Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the power
 grid. The west pins run on M6 over the vector buffers, which obstruct only M1
 to M4.
 
-The sizes below are estimates. The real figures come from the first synthesis.
-Utilization counts standard cells and macros against the core area.
+The sizes below were estimated before synthesis, and the figures of the
+routed levels follow them. Utilization counts standard cells and macros
+against the core area.
 
-* A partition holds about 25,000 cells, or 3,700 um2, and four macros of
-  16.72 x 84.0 um, or 5,618 um2. At 54% starting utilization its core is
-  (3,700 + 5,618) / 0.54 = 17,260 um2, near 173 x 100 um. The 84 um macros
-  leave 16 um of the height for rows and halos.
+* A partition was estimated at about 25,000 cells, or 3,700 um2, and holds
+  four macros of 16.72 x 84.0 um, or 5,618 um2. At 54% starting utilization
+  its core is (3,700 + 5,618) / 0.54 = 17,260 um2, near 173 x 100 um. As
+  built, its core is 166.7 x 100.2 um (16,698 um2) in a die of 16,988 um2,
+  and it holds 26,243 placed cells with 4,457 um2 of cell area, a final
+  utilization of 60.7% (run 10). The 84 um macros leave 16 um of the height
+  for rows and halos.
 * The south strip is set by the keep-out, not by cell area. 30 um of keep-out
   with about 9 um on each side for the port and output registers gives 48 um,
   which also holds the 42 um index SRAM.
@@ -562,8 +566,8 @@ Utilization counts standard cells and macros against the core area.
   strip is 10 um.
 * The die is then 24 + 2 x 173 + 12 = 382 um wide and 48 + 2 x 100 + 12 + 10 =
   270 um tall, and with 2 um at each edge near 386 x 274 um (0.106 mm2, ratio
-  1.41). The top's 15,000 cells and three macros fill only about 15% of the
-  area outside the partitions.
+  1.41). The top's estimated 15,000 cells and three macros fill only about
+  15% of the area outside the partitions.
 * The south edge carries 1,158 weight pins, 579 under each partition column, or
   one pin per 0.30 um, about six M5 tracks.
 * The lanes and descriptors of partitions 1 and 3 need about 790 wires. A 12 um
@@ -571,6 +575,23 @@ Utilization counts standard cells and macros against the core area.
   run north on M7 over partitions 0 and 2, where 173 um gives about 2,700 M7
   tracks less the power straps, and drop into the central channel at the south
   edge of partitions 1 and 3.
+
+The table gives the measured size of each level after routing (run 10, from
+``tests/size/instance_count.py`` on the routed layouts). Cells are standard
+cells without taps and fill; hold buffers are among them. The flattened row
+counts the top with its four partitions. The estimate of about 115,000
+instances (four partitions of 25,000 cells and a top of 15,000) is replaced by
+these figures: 155,117 instances flattened, cells and memories, of which
+38,728 are hold buffers. Without them the design holds 116,389 instances.
+Where the hold buffers sit, by mode and path, was not counted.
+
+=====================  ==========  ============  ============  ========  =======  ========
+Level                  Synthesis   Placed cells  Hold buffers  Memories  Taps     Fill
+=====================  ==========  ============  ============  ========  =======  ========
+``gemv_part``          19,294      26,243        4,726         4         2,358    36,492
+``gemv_engine``, own   17,003      50,126        19,824        3         7,052    126,988
+flattened              94,179      155,098       38,728        19        16,484   272,956
+=====================  ==========  ============  ============  ========  =======  ========
 
 8 Power
 =======
@@ -693,6 +714,6 @@ Partition utilization         54% at the start                                fl
 Top channels                  at most 12 um                                   floorplan check
 Static IR                     3% at 1.25 times the load, func and shift       sign-off IR at both levels (2.0% top,
                                                                               0.4% partition at the simulated load)
-Size                          about 25,000 cells per partition, 15,000 at     first synthesis (estimate)
-                              the top
+Size                          155,117 instances flattened, as built (the      project script on the routed layouts
+                              estimate was about 115,000)
 ============================  ==============================================  ==========================================
