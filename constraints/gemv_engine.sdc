@@ -154,9 +154,16 @@ if {$mode eq "func"} {
 # The kit's scan flop also carries checks at SI that no condition on SE
 # turns off, so the timer would still time each top scan_in port into the
 # first flop of its segment, with the port's func budget, although that flop
-# takes its D input too. Those paths are cut as well. The bench asserts that
-# scan_en stays 0 in every functional run.
+# takes its D input too. Where that flop is on core_clk, the port's own
+# clock, the path is cut as well. Where it is on fabric_clk, the path is a
+# crossing from core_clk and needs a bound of its own: the one of the
+# crossings below counts a core period, which the hold buffers that shift
+# needs on these paths exceed. The value at SI is captured only in shift,
+# whose test period of 10,000 ps is the bound here; shift times the same
+# paths in full. The bench asserts that scan_en stays 0 in every
+# functional run.
 if {$mode eq "func"} {
     set_false_path -to   [get_pins {u_part*/scan_in*}]
-    set_false_path -from [get_ports scan_in*]
+    set_false_path -from [get_ports scan_in*] -to [get_clocks core_clk]
+    set_max_delay  -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks fabric_clk] 10000
 }
