@@ -103,8 +103,8 @@ gplace-part: floorplan-part
 	  "$(PART_DIR)/2_scan.def $(PART_SDC) $(SDC_COMMON) $(PLACE_COMMON) flow/$(PART).cfg.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/scan_chains.tcl" \
 	  "$(PART_DIR)/3_gplace.odb" $(part_env) $(PNR_RUN) flow/place_global.tcl
 	$(STAGE) $(PART_DIR)/.bench_chains.stamp $(PART_DIR)/bench_chains.log \
-	  "$(PART_DIR)/scan_chains.txt flow/part_bench_chains.py" "$(PART_DIR)/scan_chains_bench.txt" \
-	  python3 flow/part_bench_chains.py $(PART_DIR)/scan_chains.txt $(PART_DIR)/scan_chains_bench.txt
+	  "$(PART_DIR)/scan_chains.txt flow/bench_chains.py" "$(PART_DIR)/scan_chains_bench.txt" \
+	  python3 flow/bench_chains.py part $(PART_DIR)/scan_chains.txt $(PART_DIR)/scan_chains_bench.txt
 
 place-part: gplace-part
 	$(STAGE) $(PART_DIR)/.4_place.stamp $(PART_DIR)/4_place.log \
@@ -182,6 +182,9 @@ gplace-top: floorplan-top
 	$(STAGE) $(TOP_DIR)/.3_gplace.stamp $(TOP_DIR)/3_gplace.log \
 	  "$(TOP_DIR)/2_scan.def $(TOP_SDC) $(SDC_COMMON) $(PLACE_COMMON) flow/$(TOP).cfg.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/scan_chains.tcl $(PART_DIR)/scan_chains.txt" \
 	  "$(TOP_DIR)/3_gplace.odb" $(top_env) $(PNR_RUN) flow/place_global.tcl
+	$(STAGE) $(TOP_DIR)/.bench_chains.stamp $(TOP_DIR)/bench_chains.log \
+	  "$(TOP_DIR)/scan_chains.txt $(PART_DIR)/scan_chains.txt flow/bench_chains.py" "$(TOP_DIR)/scan_chains_bench.txt" \
+	  python3 flow/bench_chains.py top $(TOP_DIR)/scan_chains.txt $(PART_DIR)/scan_chains.txt $(TOP_DIR)/scan_chains_bench.txt
 
 place-top: gplace-top
 	$(STAGE) $(TOP_DIR)/.4_place.stamp $(TOP_DIR)/4_place.log \

@@ -70,8 +70,8 @@
       "+test=index_busy",
       "+test=bist",
       "+test=prefetch",
-      "+test=scan +chains=build/gemv_engine/scan_chains.txt",
-      "+test=scan +pattern=alternate +chains=build/gemv_engine/scan_chains.txt"
+      "+test=scan +chains=build/gemv_engine/scan_chains_bench.txt",
+      "+test=scan +pattern=alternate +chains=build/gemv_engine/scan_chains_bench.txt"
     ]
   },
   "spec": "doc/spec.rst",

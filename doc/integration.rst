@@ -296,3 +296,13 @@ A bit on ``scan_in[i]`` at the rising edge of ``test_clk0`` in shift 1 reaches
 the chain's length, and it is complemented when the inversion is 1. In the
 routed design the chains hold 2221 to 2226 flops, and chains 3 and 4, which
 hold an odd number, are inverted.
+
+The flow also writes, in the same format, the chains that the sign-off
+command's gate-level runs of each level see, as ``scan_chains_bench.txt``
+beside each level's chain file (``flow/bench_chains.py``). They are not
+hand-off views. The partition's runs take all four partitions from its
+netlist inside the top's RTL, so each chain holds four partition chains; the
+top's runs take the partitions from their RTL, which passes ``scan_in``
+straight to ``scan_out``, so each chain holds the top's own flops alone.
+``tests/scan_shift`` shifts the full chains of the top's file through both
+routed netlists.

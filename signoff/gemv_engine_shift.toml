@@ -8,10 +8,12 @@ name = "gemv_engine-shift"
 part_report = "build/signoff/gemv_part-shift/report.json"
 
 # An alternating pattern toggles every scan flop each test clock, counted
-# once every chain is full. Test mode holds every macro's enable low.
+# once every chain is full. Test mode holds every macro's enable low. The
+# bench holds each chain to the definitions of the top's gate-level runs,
+# which flow/bench_chains.py writes from the chain files of both levels.
 [power]
 mode     = "shift"
-workload = "test=scan,pattern=alternate,chains=scan_chains.txt"
+workload = "test=scan,pattern=alternate,chains=scan_chains_bench.txt"
 from_ns  = "shift_load_start_ns"
 to_ns    = "shift_load_end_ns"
 

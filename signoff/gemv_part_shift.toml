@@ -7,7 +7,7 @@ name = "gemv_part-shift"
 # An alternating pattern toggles every scan flop each test clock, counted
 # once every chain is full. Test mode holds every bank's enable low. The
 # bench holds each chain to the definitions of the partition's bench runs,
-# which flow/part_bench_chains.py writes from the partition's chain file.
+# which flow/bench_chains.py writes from the partition's chain file.
 [power]
 mode     = "shift"
 workload = "+test=scan +pattern=alternate +chains=build/gemv_part/scan_chains_bench.txt"

@@ -1632,7 +1632,10 @@ module gemv_tb;
   endtask
 
   // One bank of one partition gets a stuck bit in one word, and BIST must
-  // report that bank alone. The fault is cleared before the run ends.
+  // report that bank alone. The fault is cleared before the run ends. The
+  // scope names the partition instance without the path above it, since a
+  // gate-level run may rename the instance within a flattened netlist
+  // (dut.u_u_part0 for dut.u_part0).
   task automatic run_bist_fault();
     int            part;
     int            bank;
@@ -1642,7 +1645,7 @@ module gemv_tb;
 
     part = $urandom_range(PARTS - 1);
     bank = $urandom_range(3);
-    sram_model_pkg::fault_scope   = $sformatf("dut.u_part%0d.", part);
+    sram_model_pkg::fault_scope   = $sformatf("u_part%0d.", part);
     sram_model_pkg::fault_macro   = $sformatf("g_bank[%0d].u_bank.u_macro", bank);
     sram_model_pkg::fault_address = $urandom_range(255);
     sram_model_pkg::fault_bit     = $urandom_range(127);
