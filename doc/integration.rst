@@ -115,9 +115,9 @@ The block must be placed so that the chip's bump grid falls 25 um in from its
 lower-left corner in both directions, VDD and VSS alternating in a
 checkerboard, with VDD at column 0 and row 0. The 399 x 290 um die then
 holds 8 columns and 6 rows of bumps, all with their pads inside the die. Each
-pad covers one M9 strap of its own net, a VDD strap just west of the column's
-center line and a VSS strap just east of it, and feeds it at the points under
-the pad. A chip bump map that shifts the grid, or gives either net fewer bumps
+pad covers two M9 straps of 2.0 um of each net, the VDD straps in its west
+part and the VSS straps in its east part, and feeds those of its own net at
+the points under the pad. A chip bump map that shifts the grid, or gives either net fewer bumps
 over the block, must be analyzed again.
 
 Static IR is at most 3% of the supply per rail at 1.25 times the load. It is

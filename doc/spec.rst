@@ -557,7 +557,7 @@ against the core area.
   its core is (3,700 + 5,618) / 0.54 = 17,260 um2, near 173 x 100 um. As
   built, its core is 166.7 x 100.2 um (16,698 um2) in a die of 16,988 um2,
   and it holds 26,243 placed cells with 4,457 um2 of cell area, a final
-  utilization of 60.7% (run 10). The 84 um macros leave 16 um of the height
+  utilization of 60.7% (runs 10 and 11). The 84 um macros leave 16 um of the height
   for rows and halos.
 * The south strip is set by the keep-out, not by cell area. 30 um of keep-out
   with about 9 um on each side for the port and output registers gives 48 um,
@@ -576,21 +576,21 @@ against the core area.
   tracks less the power straps, and drop into the central channel at the south
   edge of partitions 1 and 3.
 
-The table gives the measured size of each level after routing (run 10, from
+The table gives the measured size of each level after routing (run 11, from
 ``tests/size/instance_count.py`` on the routed layouts). Cells are standard
 cells without taps and fill; hold buffers are among them. The flattened row
 counts the top with its four partitions. The estimate of about 115,000
 instances (four partitions of 25,000 cells and a top of 15,000) is replaced by
-these figures: 155,117 instances flattened, cells and memories, of which
-38,728 are hold buffers. Without them the design holds 116,389 instances.
+these figures: 149,670 instances flattened, cells and memories, of which
+34,421 are hold buffers. Without them the design holds 115,249 instances.
 Where the hold buffers sit, by mode and path, was not counted.
 
 =====================  ==========  ============  ============  ========  =======  ========
 Level                  Synthesis   Placed cells  Hold buffers  Memories  Taps     Fill
 =====================  ==========  ============  ============  ========  =======  ========
 ``gemv_part``          19,294      26,243        4,726         4         2,358    36,492
-``gemv_engine``, own   17,003      50,126        19,824        3         7,052    126,988
-flattened              94,179      155,098       38,728        19        16,484   272,956
+``gemv_engine``, own   17,003      44,679        15,517        3         7,052    126,895
+flattened              94,179      149,651       34,421        19        16,484   272,863
 =====================  ==========  ============  ============  ========  =======  ========
 
 8 Power
@@ -601,12 +601,14 @@ brings it out as M6 block pins. The top straps M7 over the partitions, and M8
 and M9 carry the mesh from VDD and VSS bumps on a 50 um pitch, which are the IR
 sources. The bumps lie on that pitch with the first row and column 25 um in
 from the die's lower-left corner, VDD where the column and row numbers add up
-to an even number and VSS elsewhere. Each 16 x 16 um pad covers one M9 strap of
-its own net, a VDD strap just west of the column's center line and a VSS strap
-just east of it, and feeds it at the points under the pad. M7 is the only path
-from the mesh down to a partition, so its straps over the partitions stand
-twice as dense as the top logic alone needs. The grid of the top is listed
-below.
+to an even number and VSS elsewhere. Each 16 x 16 um pad covers two M9
+straps of each net, the VDD straps in its west part and the VSS straps in its
+east part, 5.6 um apart, and feeds those of its own net at the points under the
+pad. An M9 strap is at most 2.0 um wide by the kit's rules (M9.W.5), and
+long straps stand at least 1.0 um apart (M9.S.8), so two of each net, 1.2 um
+apart, fit under a pad. M7 is the only path from the mesh down to a
+partition, so its straps over the partitions stand twice as dense as the top
+logic alone needs. The grid of the top is listed below.
 
 =====  ==========  ============  ==============  ==================================
 Layer  Direction   Width (um)    Pitch (um)      Role
@@ -617,10 +619,10 @@ M5     vertical    0.12          2.16            rails to M6
 M6     horizontal  0.288         4.32            top logic, partition pins below
 M7     vertical    0.544         5.4             over the whole die
 M8     horizontal  2.0           6.0             mesh
-M9     vertical    6.5           50              one strap of each net a bump column
+M9     vertical    2.0           50              two straps of each net a bump column
 =====  ==========  ============  ==============  ==================================
 
-Each pitch holds one strap of each net. The feed points of every bump are
+Each pitch holds one strap of each net, M9 two. The feed points of every bump are
 generated from the bump pattern and the M9 straps of the floorplan, so that no
 bump is left without a strap of its net.
 
@@ -714,6 +716,6 @@ Partition utilization         54% at the start                                fl
 Top channels                  at most 12 um                                   floorplan check
 Static IR                     3% at 1.25 times the load, func and shift       sign-off IR at both levels (2.0% top,
                                                                               0.4% partition at the simulated load)
-Size                          155,117 instances flattened, as built (the      project script on the routed layouts
+Size                          149,670 instances flattened, as built (the      project script on the routed layouts
                               estimate was about 115,000)
 ============================  ==============================================  ==========================================

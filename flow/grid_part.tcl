@@ -26,6 +26,8 @@ define_pdn_grid -name banks -voltage_domains CORE -macro \
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
+source [file join [file dirname [info script]] macro_vias.tcl]
+remove_pin_edge_vias [list [[[lindex $banks 0] getMaster] getName]]
 
 # Every supply shape, tap and block pin must reach the pins.
 foreach net {VDD VSS} {
