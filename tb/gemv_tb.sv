@@ -250,9 +250,13 @@ module gemv_tb;
     end
   end
 
+  // The clocks start when the scan run raises scan_shift. The bench clears
+  // it at time 0, which a gate-level run that fills every variable with
+  // ones may order after this block, so the clear is waited for first.
   for (genvar k = 0; k < 4; k++) begin : g_test_clock
     initial begin
       test_clock[k] = 1'b0;
+      wait (scan_shift === 1'b0);
       wait (scan_shift === 1'b1);
       #(TEST_PERIOD * k / 4.0);
       forever begin
