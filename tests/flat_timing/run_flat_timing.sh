@@ -16,6 +16,13 @@ mkdir -p "$work/liberty"
 work=$(cd "$work" && pwd)
 
 # Parasitics
+# The timer is given absolute paths: it could not read the SPEF of the
+# sign-off folders by a path relative to the project's root.
+for dir in "$part_out" "$top_out"; do
+  [ -d "$dir/parasitics" ] || { echo "no parasitics folder in $dir: the sign-off run of that level has not extracted yet"; exit 1; }
+done
+part_out=$(cd "$part_out" && pwd)
+top_out=$(cd "$top_out" && pwd)
 for spef in "$part_out"/parasitics/{SS,FF}.spef "$top_out"/parasitics/{SS,FF}.spef; do
   if [ ! -f "$spef" ]; then
     echo "no SPEF at $spef: the sign-off run of that level has not extracted parasitics yet"
