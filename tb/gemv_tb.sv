@@ -250,14 +250,15 @@ module gemv_tb;
     end
   end
 
-  // The clocks start when the scan run raises scan_shift. The bench clears
-  // it at time 0, which a gate-level run that fills every variable with
-  // ones may order after this block, so the clear is waited for first.
+  // The clocks start when the scan run signals it, by an event rather than
+  // by a level of scan_shift: a gate-level run that fills every variable
+  // with ones starts scan_shift at 1, which a level test took for the start.
+  event test_clocks_start;
+
   for (genvar k = 0; k < 4; k++) begin : g_test_clock
     initial begin
       test_clock[k] = 1'b0;
-      wait (scan_shift === 1'b0);
-      wait (scan_shift === 1'b1);
+      @(test_clocks_start);
       #(TEST_PERIOD * k / 4.0);
       forever begin
         test_clock[k] = 1'b1;
@@ -1974,6 +1975,7 @@ module gemv_tb;
     // scan_in moves half a cycle after phase 0 captures, and scan_out is
     // sampled just before phase 3 launches
     scan_shift = 1'b1;
+    -> test_clocks_start;
     for (int n = 0; n < stop; n++) begin
       if (n == load_start) begin
         $display("FIGURE shift_load_start_ns %0d", longint'($realtime));
