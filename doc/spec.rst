@@ -556,8 +556,8 @@ against the core area.
   four macros of 16.72 x 84.0 um, or 5,618 um2. At 54% starting utilization
   its core is (3,700 + 5,618) / 0.54 = 17,260 um2, near 173 x 100 um. As
   built, its core is 166.7 x 100.2 um (16,698 um2) in a die of 16,988 um2,
-  and it holds 26,243 placed cells with 4,457 um2 of cell area, a final
-  utilization of 60.7% (runs 10 and 11). The 84 um macros leave 16 um of the height
+  and it holds 26,115 placed cells with 4,447 um2 of cell area, a final
+  utilization of 60.7% (run 12). The 84 um macros leave 16 um of the height
   for rows and halos.
 * The south strip is set by the keep-out, not by cell area. 30 um of keep-out
   with about 9 um on each side for the port and output registers gives 48 um,
@@ -576,21 +576,21 @@ against the core area.
   tracks less the power straps, and drop into the central channel at the south
   edge of partitions 1 and 3.
 
-The table gives the measured size of each level after routing (run 11, from
+The table gives the measured size of each level after routing (run 12, from
 ``tests/size/instance_count.py`` on the routed layouts). Cells are standard
 cells without taps and fill; hold buffers are among them. The flattened row
 counts the top with its four partitions. The estimate of about 115,000
 instances (four partitions of 25,000 cells and a top of 15,000) is replaced by
-these figures: 149,670 instances flattened, cells and memories, of which
-34,421 are hold buffers. Without them the design holds 115,249 instances.
+these figures: 155,966 instances flattened, cells and memories, of which
+39,910 are hold buffers. Without them the design holds 116,056 instances.
 Where the hold buffers sit, by mode and path, was not counted.
 
 =====================  ==========  ============  ============  ========  =======  ========
 Level                  Synthesis   Placed cells  Hold buffers  Memories  Taps     Fill
 =====================  ==========  ============  ============  ========  =======  ========
-``gemv_part``          19,294      26,243        4,726         4         2,358    36,492
-``gemv_engine``, own   17,003      44,679        15,517        3         7,052    126,895
-flattened              94,179      149,651       34,421        19        16,484   272,863
+``gemv_part``          19,294      26,115        4,609         4         2,358    36,458
+``gemv_engine``, own   17,003      51,487        21,474        3         7,052    126,420
+flattened              94,179      155,947       39,910        19        16,484   272,252
 =====================  ==========  ============  ============  ========  =======  ========
 
 8 Power
@@ -716,6 +716,6 @@ Partition utilization         54% at the start                                fl
 Top channels                  at most 12 um                                   floorplan check
 Static IR                     3% at 1.25 times the load, func and shift       sign-off IR at both levels (2.0% top,
                                                                               0.4% partition at the simulated load)
-Size                          149,670 instances flattened, as built (the      project script on the routed layouts
+Size                          155,966 instances flattened, as built (the      project script on the routed layouts
                               estimate was about 115,000)
 ============================  ==============================================  ==========================================
