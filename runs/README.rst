@@ -29,16 +29,26 @@ Run   Level        Stage reached       WNS (ps)   TNS (ps)  Hold (ps)   Overflow
 07    gemv_engine  sign-off            met        0         -174.6      none       0         115,642      ``07_whole_signoff.rst``
 08    gemv_engine  sign-off, 5 checks  met        0         -95.9       none       0         115,642      ``08_flow_fixes.rst``
 09    both         bench, mutants      n/a        n/a       n/a         n/a        n/a       n/a          ``09_bench_faults.rst``
+10    gemv_part    sign-off            +59.1      0         +11.6       none       0         16,988       ``10_layout_closure.rst``
+10    gemv_engine  sign-off            +16.0      0         +11.3       none       18+16     115,643      ``10_layout_closure.rst``
+11    gemv_part    sign-off            +59.1      0         +11.6       none       0         16,988       ``11_second_build.rst``
+11    gemv_engine  sign-off            +23.8      0         +11.3       none       18+16     115,643      ``11_second_build.rst``
+11    both         flat timing         +36        0         +8          n/a        n/a       n/a          ``11_second_build.rst``
+12    gemv_part    release, sign-off   +55.4      0         +11.5       none       0         16,988       ``12_release.rst``
+12    gemv_engine  release, sign-off   +7.7       0         +16.7       none       0         115,643      ``12_release.rst``
+13    gemv_engine  sign-off, new bench running    n/a       running     none       n/a       115,643      ``13_top_signoff.rst``
 ====  ===========  ==================  =========  ========  ==========  =========  ========  ===========  ================================
 
 Runs 02 and 03 report the layout tool's own timing; run 04 is the sign-off
-command's. ``signoff.csv`` holds the figures of the last recorded sign-off
+command's. From run 10 on, DRC counts the markers of the sign-off command's
+drc check (M4.S.2 and M9.W.5 in runs 10 and 11). ``signoff.csv`` holds the figures of the last recorded sign-off
 run of each level, which the sign-off command compares against.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``dd73216``. The whole sign-off runs of run 07
-called for no RTL change: each of their failures lies in the layout flow, the
-sign-off configuration or the testbench. The landing checks measure coverage
+The RTL is frozen at commit ``dd73216``. The whole sign-off runs of runs 07
+and 10 to 13 called for no RTL change: each of their failures lies in the
+layout flow, the grid, the sign-off configuration, the testbench or an own
+script. The landing checks measure coverage
 from the freeze on.
