@@ -14,4 +14,22 @@ partition on the same commit and databases checked the partition again
 with the new bench, and the fixed flat timing script ran on run 12's
 parasitics.
 
-The run had not ended at this commit.
+The top's run ended in SIGNOFF PASS::
+
+    SIGNOFF PASS gemv_engine: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
+It passed lock, size, placement, structure, design, grid, lvs, equiv,
+crossings, rtl, coverage, parasitics, electrical, slack, corners, macros,
+routing, bench, power, gatesim (24 of 24 items, the shift-load scan runs
+from all ones among them), ir, exceptions, clocks, constrained, sdc,
+mutants, drc, levels, goals and record. Its figures equal run 12's: setup
++7.7 ps at SS in func, hold +16.7 ps at FF, IR 1.131% at the functional
+load, power 123.7 mW; record found them within 2% of ``runs/signoff.csv``.
+drc ran on 232 of the die's 1160 windows, as in run 12.
+
+This is the top's whole sign-off on one commit, with the lock beside it. It
+is not the release run: release 1.0 (run 12) rebuilt everything from a
+clean clone of ``ffc19b5``, and this run reused that build. The partition's
+whole run on this commit had not ended when this record was written; its
+gatesim alone, on the same bench and databases, had passed all 22 items.
