@@ -1,18 +1,17 @@
 .. ============================================================================
-.. 13_top_signoff.rst : the top's whole sign-off on the fixed bench
+.. 13_top_signoff.rst : whole sign-off of both levels on the fixed bench
 .. ============================================================================
 
-Run 13: the top's whole sign-off on the fixed bench
-===================================================
+Run 13: whole sign-off of both levels on the fixed bench
+========================================================
 
-``signoff run signoff/gemv_engine.toml`` ran whole, with the locked limits
-beside it, from commit ``fa989b6`` (the bench of ``8115576``), on the
+``signoff run signoff/gemv_engine.toml`` and ``signoff run
+signoff/gemv_part.toml`` ran whole, with the locked limits beside them,
+from commit ``fa989b6`` (the bench of ``8115576``), on the
 databases, netlists, views and partition report of run 12. The layout
 inputs did not change between the release commit and this one, so the
-flow would have rebuilt the same layout. Beside it, a whole run of the
-partition on the same commit and databases checked the partition again
-with the new bench, and the fixed flat timing script ran on run 12's
-parasitics.
+flow would have rebuilt the same layout. The fixed flat timing script ran
+on run 12's parasitics beside them (its results are in run 12's record).
 
 The top's run ended in SIGNOFF PASS::
 
@@ -30,6 +29,14 @@ drc ran on 232 of the die's 1160 windows, as in run 12.
 
 This is the top's whole sign-off on one commit, with the lock beside it. It
 is not the release run: release 1.0 (run 12) rebuilt everything from a
-clean clone of ``ffc19b5``, and this run reused that build. The partition's
-whole run on this commit had not ended when this record was written; its
-gatesim alone, on the same bench and databases, had passed all 22 items.
+clean clone of ``ffc19b5``, and this run reused that build.
+
+The partition's whole run on the same commit and databases ended in
+SIGNOFF PASS too::
+
+    SIGNOFF PASS gemv_part: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+with record among its passed checks (its figures within 2% of run 12's).
+Both levels are therefore signed off in one whole run each on commit
+``fa989b6``, with the locked limits beside them.

@@ -36,6 +36,7 @@ Run   Level        Stage reached       WNS (ps)   TNS (ps)  Hold (ps)   Overflow
 11    both         flat timing         +36        0         +8          n/a        n/a       n/a          ``11_second_build.rst``
 12    gemv_part    release, sign-off   +55.4      0         +11.5       none       0         16,988       ``12_release.rst``
 12    gemv_engine  release, sign-off   +7.7       0         +16.7       none       0         115,643      ``12_release.rst``
+13    gemv_part    sign-off, new bench +55.4      0         +11.5       none       0         16,988       ``13_top_signoff.rst``
 13    gemv_engine  sign-off, new bench +7.7       0         +16.7       none       0         115,643      ``13_top_signoff.rst``
 ====  ===========  ==================  =========  ========  ==========  =========  ========  ===========  ================================
 
