@@ -248,6 +248,7 @@ gds: gds-part gds-top
 CHECK_STAGE  ?= 4_place
 
 check-floorplan: check-floorplan-part check-floorplan-top
+	@echo "FLOORPLAN PASS: $(PART) and $(TOP)"
 
 check-floorplan-part:
 	env LEVEL=$(PART) FLOORPLAN_DEF=$(PART_DIR)/1_floorplan.def \

@@ -45,7 +45,7 @@ step cross_skew bash tests/cross_skew/run_cross_skew.sh
 step slvt_share tclsh tests/slvt_share/slvt_share.tcl gemv_part=build/gemv_part/final.v gemv_engine=build/gemv_engine/final.v
 step latency bash tests/latency/run_latency.sh
 step four_state bash tests/four_state/run_four_state.sh
-step check_floorplan make check-floorplan THREADS="$threads"
+step check_floorplan make --no-print-directory check-floorplan THREADS="$threads"
 step instance_count python3 tests/size/instance_count.py build/gemv_part/final.def build/gemv_engine/final.def
 
 wait "$part_shift"
