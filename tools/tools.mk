@@ -17,3 +17,7 @@ PROVE_RUN    = sh tools/eqcheck/run.sh
 
 # Reports that only the layout tool has, sourced at the end of placement
 export REPORT_HOOK = tools/hooks/place_reports.tcl
+
+# Options of the timing repairs that only the layout tool has, sourced by
+# flow/setup.tcl
+export REPAIR_HOOK = tools/hooks/repair_options.tcl
