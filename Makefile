@@ -27,7 +27,8 @@ SDC_COMMON   := $(wildcard constraints/common.sdc)
 
 FLOW_COMMON  := flow/setup.tcl flow/stage.sh
 PLACE_COMMON := $(FLOW_COMMON) flow/place_settings.tcl flow/control_nets.tcl
-ROUTE_COMMON := $(PLACE_COMMON) flow/report_stage.tcl flow/test_modes.tcl flow/balance_trees.tcl flow/mend_hold.tcl
+SCAN_COMMON  := flow/scan_chains.tcl flow/scan_trace.tcl flow/scan_restitch.tcl
+ROUTE_COMMON := $(PLACE_COMMON) $(REPAIR_HOOK) flow/report_stage.tcl flow/test_modes.tcl flow/balance_trees.tcl flow/mend_hold.tcl
 MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 # GDS merge
@@ -100,11 +101,8 @@ floorplan-part: $(PART_SYNTH)
 
 gplace-part: floorplan-part
 	$(STAGE) $(PART_DIR)/.3_gplace.stamp $(PART_DIR)/3_gplace.log \
-	  "$(PART_DIR)/2_scan.def $(PART_SDC) $(SDC_COMMON) $(PLACE_COMMON) flow/$(PART).cfg.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/scan_chains.tcl" \
+	  "$(PART_DIR)/2_scan.def $(PART_SDC) $(SDC_COMMON) $(PLACE_COMMON) flow/$(PART).cfg.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/scan_trace.tcl" \
 	  "$(PART_DIR)/3_gplace.odb" $(part_env) $(PNR_RUN) flow/place_global.tcl
-	$(STAGE) $(PART_DIR)/.bench_chains.stamp $(PART_DIR)/bench_chains.log \
-	  "$(PART_DIR)/scan_chains.txt flow/bench_chains.py" "$(PART_DIR)/scan_chains_bench.txt" \
-	  python3 flow/bench_chains.py part $(PART_DIR)/scan_chains.txt $(PART_DIR)/scan_chains_bench.txt
 
 place-part: gplace-part
 	$(STAGE) $(PART_DIR)/.4_place.stamp $(PART_DIR)/4_place.log \
@@ -113,8 +111,11 @@ place-part: gplace-part
 
 cts-part: place-part
 	$(STAGE) $(PART_DIR)/.5_cts.stamp $(PART_DIR)/5_cts.log \
-	  "$(PART_DIR)/4_place.def $(PART_SDC) $(SDC_COMMON) $(ROUTE_COMMON) flow/$(PART).cfg.tcl flow/cts.tcl" \
-	  "$(PART_DIR)/5_cts.odb" $(part_env) CORNER=both $(PNR_RUN) flow/cts.tcl
+	  "$(PART_DIR)/4_place.def $(PART_SDC) $(SDC_COMMON) $(ROUTE_COMMON) $(SCAN_COMMON) flow/$(PART).cfg.tcl flow/cts.tcl" \
+	  "$(PART_DIR)/5_cts.odb $(PART_DIR)/scan_chains.txt" $(part_env) CORNER=both $(PNR_RUN) flow/cts.tcl
+	$(STAGE) $(PART_DIR)/.bench_chains.stamp $(PART_DIR)/bench_chains.log \
+	  "$(PART_DIR)/scan_chains.txt flow/bench_chains.py" "$(PART_DIR)/scan_chains_bench.txt" \
+	  python3 flow/bench_chains.py part $(PART_DIR)/scan_chains.txt $(PART_DIR)/scan_chains_bench.txt
 
 groute-part: cts-part
 	$(STAGE) $(PART_DIR)/.6_groute.stamp $(PART_DIR)/6_groute.log \
@@ -180,11 +181,8 @@ floorplan-top: $(TOP_SYNTH) abstract
 
 gplace-top: floorplan-top
 	$(STAGE) $(TOP_DIR)/.3_gplace.stamp $(TOP_DIR)/3_gplace.log \
-	  "$(TOP_DIR)/2_scan.def $(TOP_SDC) $(SDC_COMMON) $(PLACE_COMMON) flow/$(TOP).cfg.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/scan_chains.tcl $(PART_DIR)/scan_chains.txt" \
+	  "$(TOP_DIR)/2_scan.def $(TOP_SDC) $(SDC_COMMON) $(PLACE_COMMON) flow/$(TOP).cfg.tcl flow/place_global.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/scan_trace.tcl $(PART_DIR)/scan_chains.txt" \
 	  "$(TOP_DIR)/3_gplace.odb" $(top_env) $(PNR_RUN) flow/place_global.tcl
-	$(STAGE) $(TOP_DIR)/.bench_chains.stamp $(TOP_DIR)/bench_chains.log \
-	  "$(TOP_DIR)/scan_chains.txt $(PART_DIR)/scan_chains.txt flow/bench_chains.py" "$(TOP_DIR)/scan_chains_bench.txt" \
-	  python3 flow/bench_chains.py top $(TOP_DIR)/scan_chains.txt $(PART_DIR)/scan_chains.txt $(TOP_DIR)/scan_chains_bench.txt
 
 place-top: gplace-top
 	$(STAGE) $(TOP_DIR)/.4_place.stamp $(TOP_DIR)/4_place.log \
@@ -193,8 +191,11 @@ place-top: gplace-top
 
 cts-top: place-top
 	$(STAGE) $(TOP_DIR)/.5_cts.stamp $(TOP_DIR)/5_cts.log \
-	  "$(TOP_DIR)/4_place.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/cts.tcl" \
-	  "$(TOP_DIR)/5_cts.odb" $(top_env) CORNER=both $(PNR_RUN) flow/cts.tcl
+	  "$(TOP_DIR)/4_place.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) $(SCAN_COMMON) $(PART_DIR)/scan_chains.txt flow/$(TOP).cfg.tcl flow/cts.tcl" \
+	  "$(TOP_DIR)/5_cts.odb $(TOP_DIR)/scan_chains.txt" $(top_env) CORNER=both $(PNR_RUN) flow/cts.tcl
+	$(STAGE) $(TOP_DIR)/.bench_chains.stamp $(TOP_DIR)/bench_chains.log \
+	  "$(TOP_DIR)/scan_chains.txt $(PART_DIR)/scan_chains.txt flow/bench_chains.py" "$(TOP_DIR)/scan_chains_bench.txt" \
+	  python3 flow/bench_chains.py top $(TOP_DIR)/scan_chains.txt $(PART_DIR)/scan_chains.txt $(TOP_DIR)/scan_chains_bench.txt
 
 groute-top: cts-top
 	$(STAGE) $(TOP_DIR)/.6_groute.stamp $(TOP_DIR)/6_groute.log \
@@ -289,7 +290,7 @@ VIEWS        := $(BUILD)/views
 MODES        := func shift capture
 SDC_HELPER   := /opt/signoff/sdc.tcl
 
-.PHONY: views abstract-top handoff-sdc check-handoff-sdc signoff
+.PHONY: views abstract-top handoff-sdc check-handoff-sdc signoff insertion
 
 abstract-top: finish-top
 	$(STAGE) $(TOP_DIR)/.abstract.stamp $(TOP_DIR)/abstract.log \
@@ -320,12 +321,12 @@ VIEW_FILES   := $(PART).lef:$(PART_DIR)/$(PART).lef:abstract \
                 $(PART).gds:$(PART_DIR)/final.gds:gds-part \
                 $(PART).v:$(PART_DIR)/final.v:finish-part \
                 $(PART).spef:$(PART_DIR)/final.spef:finish-part \
-                $(PART)_scan_chains.txt:$(PART_DIR)/scan_chains.txt:gplace-part \
+                $(PART)_scan_chains.txt:$(PART_DIR)/scan_chains.txt:cts-part \
                 $(TOP).gds:$(TOP_DIR)/final.gds:gds-top \
                 $(TOP).lef:$(TOP_DIR)/$(TOP).lef:abstract-top \
                 $(TOP).v:$(TOP_DIR)/final.v:finish-top \
                 $(TOP).spef:$(TOP_DIR)/final.spef:finish-top \
-                $(TOP)_scan_chains.txt:$(TOP_DIR)/scan_chains.txt:gplace-top \
+                $(TOP)_scan_chains.txt:$(TOP_DIR)/scan_chains.txt:cts-top \
                 $(foreach level,$(PART) $(TOP),$(foreach mode,$(MODES), \
                   $(level)_$(mode).sdc:$(BUILD)/$(level)/$(level)_$(mode).sdc:handoff-sdc))
 VIEW_ROW     := printf '%-28s  %-42s  %s\n'
@@ -344,6 +345,10 @@ views: gds abstract abstract-top handoff-sdc
 	echo >> $(VIEWS)/README
 	echo "IR results are not copied here. They come from the sign-off command's ir check of each level at the functional and the shift load (make signoff, and signoff run signoff/LEVEL.toml -D load=shift), in report.json and ir/ of build/signoff/LEVEL." >> $(VIEWS)/README
 	$(MAKE) check-handoff-sdc THREADS=$(THREADS)
+
+# Clock insertion of both levels by mode and corner: a report, no check
+insertion:
+	env TIMER="$(PNR_RUN)" STAGE=$(or $(INSERTION_STAGE),final) bash tests/insertion/run_insertion.sh
 
 # Each written SDC against the committed one, on the routed database
 check-handoff-sdc:

@@ -191,7 +191,7 @@ View                            Source stage                                    
 ``LEVEL.v``                     netlist of the routed level                       ``finish-part``, ``finish-top``
 ``LEVEL.spef``                  parasitics extracted from the routed level        ``finish-part``, ``finish-top``
 ``LEVEL_MODE.sdc``              constraints written by the timer                  ``handoff-sdc``
-``LEVEL_scan_chains.txt``       chains as the scan stitching ordered them         ``gplace-part``, ``gplace-top``
+``LEVEL_scan_chains.txt``       chains as the scan stitching ordered them         ``cts-part``, ``cts-top``
 ==============================  ================================================  ===========================
 
 The partition's three timing models serve every mode of the top. They are
@@ -231,11 +231,15 @@ port delays or exceptions.
 8 Scan Chain File
 =================
 
-Each level has a chain definition file, written by the flow when it stitches
-the chains after global placement and traced from the stitched netlist. The
-hand-off holds both, as ``gemv_part_scan_chains.txt`` and
-``gemv_engine_scan_chains.txt``. Later stages add only buffers to the chains,
-so the definitions hold for the routed netlist. The top's file describes the
+Each level has a chain definition file, traced from the netlist. The flow
+stitches the chains by location after global placement, and stitches them
+again once the clock tree stands: each chain keeps its flops, its ends and
+its length, and its flops follow one another by clock leaf, so that most
+scan hops launch and capture on one leaf net. The file is written from that
+second stitching. The hand-off holds both levels' files, as
+``gemv_part_scan_chains.txt`` and ``gemv_engine_scan_chains.txt``. Later
+stages add only buffers to the chains, so the definitions hold for the
+routed netlist. The top's file describes the
 16 full chains from pin to pin, with the partition chains taken from the
 partition's file.
 

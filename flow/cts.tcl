@@ -110,6 +110,9 @@ foreach pair $memory_clocks {
 }
 detailed_placement
 
+# Scan chains in the order of the tree's leaves
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Constraints after the tree
 # Port delays now count from the registers' mean clock arrival, which the
 # constraints find once the tree is marked as built.
@@ -127,12 +130,13 @@ report_stage 5_cts_tree
 
 # Timing repair
 # Both corners are loaded, so setup is repaired at the slow corner and hold
-# at both, in every mode that the level times. The hold margin covers the
-# few picoseconds that flat timing of the assembled engine reads worse than
-# the block alone.
+# at both, in every mode that the level times. Hold repair pads only the
+# ends that miss the margin (hold_repair_options, from the layout tool's
+# hook): by default it also pads ends that meet it narrowly, which took
+# most of the delay cells of release 1.0.
 repair_design -slew_margin $config(slew_margin)
 repair_timing -setup_margin $config(setup_margin) -hold_margin $config(hold_margin) -skip_buffer_removal \
-  -max_buffer_percent $config(hold_buffers_pct)
+  {*}[hold_repair_options] -max_buffer_percent $config(hold_buffers_pct)
 source [file join [file dirname [info script]] control_nets.tcl]
 detailed_placement
 check_placement -verbose

@@ -27,7 +27,7 @@ repair_routed_timing \
   -setup_margin $config(setup_margin) \
   -hold_margin $config(eco_hold_margin) \
   -extract_args $extract_args \
-  -hold_args [list -max_buffer_percent $config(hold_buffers_pct)] \
+  -hold_args [list {*}[hold_repair_options] -max_buffer_percent $config(hold_buffers_pct)] \
   -route_args [list -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1]] \
   -skip_antennas
 

@@ -29,7 +29,7 @@ report_stage 6_groute_first
 global_route -start_incremental
 repair_design -slew_margin $config(slew_margin)
 repair_timing -setup_margin $config(setup_margin) -hold_margin $config(hold_margin) -skip_buffer_removal \
-  -max_buffer_percent $config(hold_buffers_pct)
+  {*}[hold_repair_options] -max_buffer_percent $config(hold_buffers_pct)
 source [file join [file dirname [info script]] control_nets.tcl]
 source [file join [file dirname [info script]] mend_hold.tcl]
 mend_hold $config(mend_cell) $config(mend_rounds) {estimate_parasitics -global_routing}

@@ -14,11 +14,25 @@ global_placement -timing_driven -incremental -density $config(place_density)
 buffer_ports -inputs -outputs
 
 # Inputs that the mode's case analysis holds, such as the test clocks in
-# func, are passed over above; each gets its buffer here.
+# func, are passed over above; each gets its buffer here. The ports of the
+# mode's clocks get none: the tree's root buffer is their one load. A port
+# buffer there stood in the trunk of every tree as a BUFx2 (release 1.0:
+# 31 to 40 ps at SS in each level, a fifth of the early-late spread at the
+# partition clock pins).
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+puts "clock ports without a port buffer: $clock_ports"
 set port_buffer [lindex $config(port_buffer) 0]
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getName] in $clock_ports} {
     continue
   }
   set loads [$net getITerms]

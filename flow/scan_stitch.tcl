@@ -119,7 +119,7 @@ for {set c 0} {$c < $chains} {incr c} {
 # ASAP7's scan flop has only QN, so each chain inverts at every flop.
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set stitched [dict create]
-set detail [open $results/scan_chains.order w]
+set detail [open $results/scan_chains_gplace.order w]
 foreach end $ends band $order {
   lassign $end index x in_net sink
   set previous $in_net
@@ -148,7 +148,10 @@ close $detail
 
 # Chain definitions
 # The definitions are traced from the netlist just stitched. A count of own
-# flops that differs from the stitch means a chain was joined wrongly.
+# flops that differs from the stitch means a chain was joined wrongly. The
+# chains are stitched again after the clock tree (scan_restitch.tcl), which
+# writes the definitions that the tests and views take.
+set chain_file scan_chains_gplace.txt
 source [file join [file dirname [info script]] scan_chains.tcl]
 if {[lsort -integer -stride 2 -index 0 $own_lengths] ne [lsort -integer -stride 2 -index 0 [dict get $stitched]]} {
   error "traced chains {$own_lengths} differ from the stitched ones {$stitched}"

@@ -45,3 +45,12 @@ foreach view_corner $corners {
   }
   dict set corner_libs $view_corner $views
 }
+
+# Options of the timing repairs that only the layout tool has come from a
+# hook (REPAIR_HOOK); without it the repairs run with their defaults.
+proc hold_repair_options {} {
+  return {}
+}
+if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+  source $::env(REPAIR_HOOK)
+}
