@@ -78,25 +78,35 @@ if {$mode eq "func"} {
     set budget      [dict create weight 4000 vector 4000 result 4000 ahb 4000 scan_in 4000 scan_out 2000]
 }
 
+# Input hold margin of the layout flow. While it repairs, the flow sets
+# ::port_hold_margin (ps by mode), so that the input ports keep the hold
+# that flat timing of the assembled engine needs beyond the top alone
+# (flow/edge_margins.tcl). Sign-off, the views and the reports read these
+# constraints without it, with every input's -min at 0.
+set input_min 0
+if {[info exists ::port_hold_margin] && [dict exists $::port_hold_margin $mode]} {
+    set input_min [expr {-[dict get $::port_hold_margin $mode]}]
+}
+
 # Weight streams
 set weight_in  [get_ports {w0_tdata* w0_tkeep* w0_tvalid w0_tlast w1_tdata* w1_tkeep* w1_tvalid w1_tlast}]
 set weight_out [get_ports {w0_tready w1_tready}]
 set_input_delay  {*}$core -max [dict get $budget weight] $weight_in
-set_input_delay  {*}$core -min 0                         $weight_in
+set_input_delay  {*}$core -min $input_min                $weight_in
 set_output_delay {*}$core -max [dict get $budget weight] $weight_out
 set_output_delay {*}$core -min 0                         $weight_out
 
 # Vector stream
 set vector_in  [get_ports {vec_tdata* vec_tvalid vec_tlast}]
 set_input_delay  {*}$core -max [dict get $budget vector] $vector_in
-set_input_delay  {*}$core -min 0                         $vector_in
+set_input_delay  {*}$core -min $input_min                $vector_in
 set_output_delay {*}$core -max [dict get $budget vector] [get_ports vec_tready]
 set_output_delay {*}$core -min 0                         [get_ports vec_tready]
 
 # Result stream
 set result_out [get_ports {res_tdata* res_tvalid res_tlast}]
 set_input_delay  {*}$core -max [dict get $budget result] [get_ports res_tready]
-set_input_delay  {*}$core -min 0                         [get_ports res_tready]
+set_input_delay  {*}$core -min $input_min                [get_ports res_tready]
 set_output_delay {*}$core -max [dict get $budget result] $result_out
 set_output_delay {*}$core -min 0                         $result_out
 
@@ -104,14 +114,14 @@ set_output_delay {*}$core -min 0                         $result_out
 set ahb_in  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
 set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_input_delay  {*}$fabric -max [dict get $budget ahb] $ahb_in
-set_input_delay  {*}$fabric -min 0                      $ahb_in
+set_input_delay  {*}$fabric -min $input_min             $ahb_in
 set_output_delay {*}$fabric -max [dict get $budget ahb] $ahb_out
 set_output_delay {*}$fabric -min 0                      $ahb_out
 
 # Scan
 set scan_in [get_ports {scan_in* scan_en test_mode}]
 set_input_delay  {*}$core        -max [dict get $budget scan_in]  $scan_in
-set_input_delay  {*}$core        -min 0                           $scan_in
+set_input_delay  {*}$core        -min $input_min                  $scan_in
 set_output_delay {*}$scan_launch -max [dict get $budget scan_out] [get_ports scan_out*]
 set_output_delay {*}$scan_launch -min 0                           [get_ports scan_out*]
 

@@ -121,12 +121,20 @@ set_propagated_clock [all_clocks]
 define_test_scenes
 estimate_parasitics -placement
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] edge_margins.tcl]
+edge_port_margin
 read_modes
 estimate_parasitics -placement
 if {[llength $config(balance_roots)] > 0} {
   source [file join [file dirname [info script]] balance_trees.tcl]
 }
+if {[llength $config(balance_partition_muxes)] > 0} {
+  source [file join [file dirname [info script]] balance_partitions.tcl]
+}
 report_stage 5_cts_tree
+
+# Extra hold margin where flat timing needs it, for the repairs only
+edge_derates
 
 # Timing repair
 # Both corners are loaded, so setup is repaired at the slow corner and hold

@@ -14,7 +14,10 @@ unset_dont_use [get_lib_cells */$config(hold_cells)]
 
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults]
 extract_parasitics {*}$extract_args -for_timing
+source [file join [file dirname [info script]] edge_margins.tcl]
+edge_port_margin
 read_modes
+edge_derates
 report_stage 7_eco_before
 
 # Repair on extracted wires

@@ -87,21 +87,34 @@ set config(balance_buffer)    BUFx4_ASAP7_75t_L
 set config(balance_tolerance) 10
 set config(balance_most)      24
 set config(balance_sample)    400
+# Test-mode balance of the partitions' clock muxes against the core's, at SS
+set config(balance_partition_muxes) {u_clk_part0 u_clk_part1 u_clk_part2 u_clk_part3}
+set config(balance_reference_mux)   u_clk_core
 
 # Timing repair
+# Hold margins by need. Every stage aims at 5 ps: the flow's own extraction
+# read hold within 0.3 ps of the sign-off command's in release 1.0
+# (partition 11.8 against 11.5 ps, top 16.9 against 16.7 at FF), and flat
+# timing reads the paths inside a level as the level does, so 5 ps keeps
+# the flat engine 2 ps over the +3 ps of release 1.0 (run 15, third trial:
+# ECO at 3 ps, flat hold +3 ps at FF in func on a path inside a partition).
+# Flat timing needs more only on the paths of flow/edge_margins.tcl, which
+# get it there.
 set config(setup_margin)      10
-set config(hold_margin)       10
+set config(hold_margin)       5
 set config(hold_cells)        {HB*xp67_ASAP7_75t_*}
-# The ECO pads hold to a smaller margin at the top, where the margin for
-# flat timing across partition edges does not apply to the scan paths
 set config(eco_hold_margin)   5
+set config(edge_early_derate) 0.79
+set config(port_hold_extra)   {func 12 shift 0 capture 0}
 set config(mend_cell)         HB2xp67_ASAP7_75t_R
 set config(mend_rounds)       4
 # Repairs keep 15% of each slew limit in hand, which covers the step from
 # their estimates to extracted wires (run 07: 0.377 ns against 0.32 at SS).
 set config(slew_margin)       15
 set config(port_buffer)       BUFx2_ASAP7_75t_R
-set config(hold_buffers_pct)  40
+# The new trees and chains took 2,926 delay cells at the tree stage, 9% of
+# the top's cells (run 15, first trial): 20 leaves twice that.
+set config(hold_buffers_pct)  20
 
 # Fill
 set config(fill_cells)        {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

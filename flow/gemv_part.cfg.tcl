@@ -62,12 +62,19 @@ set config(test_modes)        {}
 set config(control_ports)     {scan_en test_mode}
 
 set config(balance_roots)     {}
+set config(balance_partition_muxes) {}
 
 # Timing repair
+# Hold margins by need: flat timing read every path inside the partition
+# as the partition alone did (run 15, within 0.1 ps at FF in func and
+# shift), so the partition keeps only the margin of gemv_engine.cfg.tcl,
+# 5 ps at every stage. Its edge paths get theirs at the top.
 set config(setup_margin)      10
-set config(hold_margin)       10
+set config(hold_margin)       5
 set config(hold_cells)        {HB*xp67_ASAP7_75t_*}
-set config(eco_hold_margin)   10
+set config(eco_hold_margin)   5
+set config(edge_early_derate) {}
+set config(port_hold_extra)   {}
 set config(mend_cell)         HB2xp67_ASAP7_75t_R
 set config(mend_rounds)       4
 # Repairs keep 15% of each slew limit in hand, which covers the step from

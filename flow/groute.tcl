@@ -11,7 +11,10 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] test_modes.tcl]
 define_test_scenes
 estimate_parasitics -placement
+source [file join [file dirname [info script]] edge_margins.tcl]
+edge_port_margin
 read_modes
+edge_derates
 
 # Delay cells
 # The placement stages bar every cell of fractional drive. Its delay
