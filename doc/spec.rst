@@ -494,8 +494,11 @@ level their lengths differ by at most one flop. Chain i runs from
 
 The 64 ``scan_lockup`` latches (DLLx1_ASAP7_75t_R, transparent while their
 clock is low) are in the top. Until the flow stitches it, top segment i is
-empty in the RTL. The partition chains are stitched by location after the first
-global placement, and their scan flops are SDFH cells replacing DFFHQN.
+empty in the RTL. The chains of both levels are stitched by location after the
+first global placement, and stitched again once the clock tree stands: each
+chain keeps its flops, length and ends, and its flops follow one another by
+clock leaf, so that most scan hops launch and capture on one leaf net. The
+scan flops are SDFH cells replacing DFFHQN.
 
 Each phase crossing is a hold path in shift. A bit launched by phase p at its
 rising edge t passes the latch at the falling edge, t + 5 ns. Phase p+1
