@@ -559,9 +559,9 @@ against the core area.
   four macros of 16.72 x 84.0 um, or 5,618 um2. At 54% starting utilization
   its core is (3,700 + 5,618) / 0.54 = 17,260 um2, near 173 x 100 um. As
   built, its core is 166.7 x 100.2 um (16,698 um2) in a die of 16,988 um2,
-  and it holds 26,115 placed cells with 4,447 um2 of cell area, a final
-  utilization of 60.7% (run 12). The 84 um macros leave 16 um of the height
-  for rows and halos.
+  and it holds 21,938 placed cells, a final utilization of 59% by the
+  layout tool's report (run 16; 26,115 cells and 60.7% in release 1.0, run
+  12). The 84 um macros leave 16 um of the height for rows and halos.
 * The south strip is set by the keep-out, not by cell area. 30 um of keep-out
   with about 9 um on each side for the port and output registers gives 48 um,
   which also holds the 42 um index SRAM.
@@ -579,21 +579,23 @@ against the core area.
   tracks less the power straps, and drop into the central channel at the south
   edge of partitions 1 and 3.
 
-The table gives the measured size of each level after routing (run 12, from
-``tests/size/instance_count.py`` on the routed layouts). Cells are standard
-cells without taps and fill; hold buffers are among them. The flattened row
-counts the top with its four partitions. The estimate of about 115,000
-instances (four partitions of 25,000 cells and a top of 15,000) is replaced by
-these figures: 155,966 instances flattened, cells and memories, of which
-39,910 are hold buffers. Without them the design holds 116,056 instances.
-Where the hold buffers sit, by mode and path, was not counted.
+The table gives the measured size of each level after routing (run 16,
+release 1.1, from ``tests/size/instance_count.py`` on the routed layouts).
+Cells are standard cells without taps and fill; hold buffers are among them.
+The flattened row counts the top with its four partitions. The estimate of
+about 115,000 instances (four partitions of 25,000 cells and a top of 15,000)
+compares with 121,499 instances flattened, cells and memories, of which
+5,220 are hold buffers. Release 1.0 placed 155,966, of which 39,910 were hold
+buffers: its chains were stitched before the clock tree, its hold repair
+also padded ends that met the margin, and every path kept 10 ps of margin
+(run 15 gives the causes and the changes).
 
 =====================  ==========  ============  ============  ========  =======  ========
 Level                  Synthesis   Placed cells  Hold buffers  Memories  Taps     Fill
 =====================  ==========  ============  ============  ========  =======  ========
-``gemv_part``          19,294      26,115        4,609         4         2,358    36,458
-``gemv_engine``, own   17,003      51,487        21,474        3         7,052    126,420
-flattened              94,179      155,947       39,910        19        16,484   272,252
+``gemv_part``          19,294      21,938        396           4         2,358    35,629
+``gemv_engine``, own   17,003      33,728        3,636         3         7,052    128,373
+flattened              94,179      121,480       5,220         19        16,484   270,889
 =====================  ==========  ============  ============  ========  =======  ========
 
 8 Power
@@ -719,6 +721,6 @@ Partition utilization         54% at the start                                fl
 Top channels                  at most 12 um                                   floorplan check
 Static IR                     3% at 1.25 times the load, func and shift       sign-off IR at both levels (2.0% top,
                                                                               0.4% partition at the simulated load)
-Size                          155,966 instances flattened, as built (the      project script on the routed layouts
+Size                          121,499 instances flattened, as built (the      project script on the routed layouts
                               estimate was about 115,000)
 ============================  ==============================================  ==========================================
