@@ -92,18 +92,20 @@ set config(balance_partition_muxes) {u_clk_part0 u_clk_part1 u_clk_part2 u_clk_p
 set config(balance_reference_mux)   u_clk_core
 
 # Timing repair
-# Hold margins by need. Every stage aims at 5 ps: the flow's own extraction
-# read hold within 0.3 ps of the sign-off command's in release 1.0
-# (partition 11.8 against 11.5 ps, top 16.9 against 16.7 at FF), and flat
-# timing reads the paths inside a level as the level does, so 5 ps keeps
-# the flat engine 2 ps over the +3 ps of release 1.0 (run 15, third trial:
-# ECO at 3 ps, flat hold +3 ps at FF in func on a path inside a partition).
-# Flat timing needs more only on the paths of flow/edge_margins.tcl, which
-# get it there.
+# Hold margins by need. Every stage aims at 5 ps, the top's ECO at 9 ps.
+# Flat timing reads the paths inside a level as the level does, so the
+# level's own margin is the flat engine's. The flow's own extraction read
+# hold within 0.3 ps of the sign-off command's in release 1.0, and up to
+# 3.5 ps looser in release 1.1 (run 16: a scan hop of the top at 5.6 ps in
+# the flow and 2.4 ps at sign-off, flat +2.4 ps at FF in func against the
+# +3 ps of release 1.0). With the ECO at 9 ps on run 16's database the
+# sign-off command read the top's hold at +6.7 ps and flat timing at FF in
+# func +4.0 ps (run 16, third attempt). Flat timing needs more only on the
+# paths of flow/edge_margins.tcl, which get it there.
 set config(setup_margin)      10
 set config(hold_margin)       5
 set config(hold_cells)        {HB*xp67_ASAP7_75t_*}
-set config(eco_hold_margin)   5
+set config(eco_hold_margin)   9
 set config(edge_early_derate) 0.79
 set config(port_hold_extra)   {func 12 shift 0 capture 0}
 set config(mend_cell)         HB2xp67_ASAP7_75t_R
