@@ -197,16 +197,23 @@ hop at 5.6 ps and the sign-off command's at 2.4 ps, and the partition's
 closest path, from its ``wt_data`` inputs, at 5.1 against 1.6 ps. Release
 1.0 had shown the two within 0.3 ps on its closest paths, which set the
 5 ps. The attempts at this margin were trial 3 (ECO at 3 ps: +3.0 ps flat,
-flow parasitics), trial 4 (ECO at 5 ps: +5.1 ps flat, flow parasitics) and
-this release (ECO at 5 ps: +2.4 ps flat, sign-off parasitics). A margin
-that covers the 3.5 ps between the two extractions (an ECO aim of about
-9 ps) was not run: it needs another release run, which did not fit in
-this session.
+flow parasitics), trial 4 and this release (ECO at 5 ps: +5.1 ps flat on
+the flow's parasitics, +2.4 ps on the sign-off command's), and a third,
+after the release run: the top's ECO stage alone run again on a copy of
+this run's database with its aim at 9 ps, which covers the 3.5 ps between
+the two extractions, then the top's final stage. It added 61 delay cells.
+``signoff run signoff/gemv_engine.toml --only slack`` read setup +34.6 ps
+and hold +6.7 ps, and a flat session at FF in func (the flat script's
+session, on the sign-off parasitics of the new top and of this run's
+partition) read hold +4.0 ps, on a scan hop inside each partition. The
+flow now aims the top's ECO at 9 ps (commit ``1a32a8f``); no release run
+has built it yet, so release 1.1 stands with +2.4 ps.
 
 What was not run
 ----------------
 
-* A release run that covers the 3.5 ps between the flow's extraction and
-  the sign-off command's in the ECO's aim.
+* A release run with the top's ECO aimed at 9 ps (the third attempt above
+  ran the ECO on a copy of this run's database, with the sign-off
+  command's slack check and one flat session, not a whole run).
 * DRC outside the windows that the sign-off command draws.
 * Macro timing and power beyond the memories' typical-only views.
