@@ -51,8 +51,13 @@ with the record):
 
 The partition's took 3,768 s and its report carries ``"release": true``.
 
-The top's release run started at once after the top's recording run, with
-10 jobs, and had not ended when this record was written.
+::
+
+    SIGNOFF PASS gemv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's started at once after the top's recording run, with 10 jobs, and
+took 3,160 s; its report carries ``"release": true`` and its record check
+passed all 22 items against the figures that run 16 recorded.
 
 Before and after
 ----------------
