@@ -92,6 +92,8 @@ set_keep_hierarchy -in_place [dict get {
 set_layout_estimate -figures {derate 0.05 latency 0}
 
 set ::env(SIGNOFF_MODE) func
+# The constraints scale the memory macros to the corner timed: the slow one
+set ::env(SIGNOFF_ROLE) slow
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
 # ----------------------------------------------------------------------------
