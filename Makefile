@@ -23,7 +23,7 @@ PART_NETLIST ?= $(BUILD)/syn/$(PART)/synth.v
 TOP_NETLIST  ?= $(BUILD)/syn/$(TOP)/synth.v
 PART_SDC     ?= constraints/$(PART).sdc
 TOP_SDC      ?= constraints/$(TOP).sdc
-SDC_COMMON   := $(wildcard constraints/common.sdc)
+SDC_COMMON   := $(wildcard constraints/common.sdc constraints/macros.sdc constraints/macro_timing.tcl)
 
 FLOW_COMMON  := flow/setup.tcl flow/stage.sh
 PLACE_COMMON := $(FLOW_COMMON) flow/place_settings.tcl flow/control_nets.tcl

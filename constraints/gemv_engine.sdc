@@ -50,9 +50,10 @@ set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 
 source [file join $here common.sdc]
 
-# The memory macros have a typical view only, so their arcs take 10% each way
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+# The memory macros have a typical view only: their arcs and checks are
+# scaled to the corner being timed (macros.sdc gives the factors and why)
+set macro_cells {fakeram_256x128 fakeram7_256x32}
+source [file join $here macros.sdc]
 
 # ----------------------------------------------------------------------------
 # Port budgets

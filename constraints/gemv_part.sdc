@@ -42,9 +42,10 @@ if {!([info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS))} {
 
 source [file join $here common.sdc]
 
-# fakeram_256x128 has a typical view only, so its arcs take 10% each way
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# The memory macros have a typical view only: their arcs and checks are
+# scaled to the corner being timed (macros.sdc gives the factors and why)
+set macro_cells {fakeram_256x128}
+source [file join $here macros.sdc]
 
 # ----------------------------------------------------------------------------
 # Port budgets

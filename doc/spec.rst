@@ -294,8 +294,9 @@ block index     fakeram7_256x32  1                            ``gemv_engine``
 The macros are single-port. fakeram_256x128 measures 16.72 x 84.0 um and
 fakeram7_256x32 8.36 x 42.0 um. Both have their pins on M4 along the left edge
 and obstruct M1 to M4. The kit gives one typical view, with a synchronous read
-of 218 ps and 50 ps of setup and hold. Every timing figure that rests on the
-macros is therefore an estimate. The kit's model of fakeram_256x128 ORs writes
+of 218 ps and 50 ps of setup and hold, which the constraints scale to each
+corner by the kit's own cells (section 4.2). Every timing figure that rests
+on the macros is therefore an estimate. The kit's model of fakeram_256x128 ORs writes
 into the array and fakeram7_256x32 ships as a stub, and the project simulates
 its own models instead. Read data appears after the edge that samples a read
 and holds until the next access. A write leaves the read data unchanged. The
@@ -416,6 +417,61 @@ capture  output    210   464
 capture  scan_in   445   913
 capture  scan_out  1355  2983
 =======  ========  ====  =====
+
+4.2 Memory Macros at the Corners
+--------------------------------
+
+The memory macros have one typical view (0.7 V, 25 C: read 218 ps, setup and
+hold 50 ps), and the sign-off corners are SS and FF. Each macro's delay arcs
+and checks are therefore scaled to the corner by the ratio r of the kit's own
+periphery cells between TT and that corner. A memory's periphery is built of
+such cells: its address decoder of NAND and NOR gates, its word-line and
+output drivers of inverters and buffers, and a clocked output latch. The
+cells below are read from the kit's NLDM Liberty
+(``asap7sc7p5t_INVBUF``, ``_SIMPLE`` and ``_SEQ``, RVT and the SRAM flavour,
+at TT, SS and FF), each arc at 20 ps input slew and 2.88 fF, rise and fall
+averaged. The SRAM flavour is the kit's set of cells at its SRAM threshold
+voltage; each of its arcs above spreads more between the corners than the
+same arc in RVT.
+
+=========================  =======  ======  ======  ======  =====  =====
+Cell                       Arc      TT ps   SS ps   FF ps   SS/TT  FF/TT
+=========================  =======  ======  ======  ======  =====  =====
+INVx1_ASAP7_75t_R          A to Y    19.78   26.79   15.22  1.354  0.769
+BUFx2_ASAP7_75t_R          A to Y    26.17   36.39   19.89  1.391  0.760
+NAND2xp5_ASAP7_75t_R       A to Y    26.73   38.49   19.90  1.440  0.745
+NOR2xp33_ASAP7_75t_R       A to Y    41.76   61.68   30.20  1.477  0.723
+DFFHQNx1_ASAP7_75t_R       CLK-QN    64.32   95.14   46.24  1.479  0.719
+INVx1_ASAP7_75t_SRAM       A to Y    24.05   34.29   18.18  1.426  0.756
+BUFx2_ASAP7_75t_SRAM       A to Y    32.62   47.33   23.99  1.451  0.735
+NAND2xp5_ASAP7_75t_SRAM    A to Y    33.92   51.47   24.09  1.518  0.710
+NOR2xp33_ASAP7_75t_SRAM    A to Y    52.31   81.35   36.08  1.555  0.690
+DFFHQNx1_ASAP7_75t_SRAM    CLK-QN    83.10  129.52   57.28  1.559  0.689
+=========================  =======  ======  ======  ======  =====  =====
+
+The slow ratio is the largest SS/TT of these arcs, 1.559, and the fast ratio
+the smallest FF/TT, 0.689, so that each corner is at least as wide as any
+periphery cell's. At each corner the delay arcs take the 5% on-chip derate
+on top, and never less than the 10% that an instance with a typical view
+only takes: late max(1.10, 1.05 r), early min(0.90, 0.95 r). The setup and
+hold checks take max(1.0, r), so that neither falls below its typical figure.
+
+=======  =====  ==========  ===========  ==============  ==============
+Corner   r      Late delay  Early delay  Setup and hold  Read (late,
+                                         checks          early)
+=======  =====  ==========  ===========  ==============  ==============
+SS       1.559  1.637       0.900        78 ps           357, 196 ps
+TT       1.000  1.100       0.900        50 ps           240, 196 ps
+FF       0.689  1.100       0.655        50 ps           240, 143 ps
+=======  =====  ==========  ===========  ==============  ==============
+
+``constraints/macro_corners.py`` derives the factors from the kit's Liberty
+and writes them to ``constraints/macro_timing.tcl``, which
+``constraints/macros.sdc`` applies to the corner being timed; both levels'
+constraints, the partition's timing models, flat timing and the cross-level
+skew check read them alike. Where the layout flow loads the slow and the fast
+corner in one session, the late delay and the setup check take the slow
+factors and the early delay and the hold check the fast ones.
 
 5 Resets
 ========

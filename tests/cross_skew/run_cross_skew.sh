@@ -92,7 +92,7 @@ for mode in $modes; do
     process=$([ "$corner" = slow ] && echo SS || echo FF)
     run=$work/${mode}_$corner
     mkdir -p "$run"
-    env SIGNOFF_MODE="$mode" SKEW_CORNER="$corner" SKEW_ROOT="$root" SKEW_OUT="$run" \
+    env SIGNOFF_MODE="$mode" SIGNOFF_ROLE="$corner" SKEW_CORNER="$corner" SKEW_ROOT="$root" SKEW_OUT="$run" \
       SKEW_BOUNDS="$root/$bounds" SKEW_OVERRIDE="$overrides" \
       SKEW_LIBS="$(cat "$work/liberty/$process.list")" \
       SKEW_PART_NETLIST="$part_netlist" SKEW_PART_SPEF="$part_spef" \

@@ -90,7 +90,7 @@ for mode in func shift capture; do
     process=$([ "$corner" = slow ] && echo SS || echo FF)
     run=$work/${mode}_$corner
     mkdir -p "$run"
-    env SIGNOFF_MODE="$mode" FLAT_CORNER="$corner" FLAT_ROOT="$root" FLAT_OUT="$run" \
+    env SIGNOFF_MODE="$mode" SIGNOFF_ROLE="$corner" FLAT_CORNER="$corner" FLAT_ROOT="$root" FLAT_OUT="$run" \
       FLAT_LIBS="$(cat "$work/liberty/$process.list")" \
       FLAT_PART_NETLIST="$part_netlist" FLAT_TOP_NETLIST="$top_netlist" \
       FLAT_PART_SPEF="$part_out/parasitics/$process.spef" FLAT_TOP_SPEF="$top_out/parasitics/$process.spef" \
