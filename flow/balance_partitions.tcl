@@ -42,7 +42,11 @@ proc mux_pins {prefix} {
         continue
       }
       if {[$iterm isOutputSignal]} {
-        # The mux's output leaves the group
+        # The mux's output leaves the group. A repair buffer that takes the
+        # group's name (a rebuffered select or data net) is no mux output.
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          continue
+        }
         foreach load [$net getITerms] {
           if {![string match $prefix/* [[$load getInst] getName]] && [$load isInputSignal]} {
             set output "[$inst getName]/[[$iterm getMTerm] getName]"
