@@ -26,7 +26,7 @@ TOP_SDC      ?= constraints/$(TOP).sdc
 SDC_COMMON   := $(wildcard constraints/common.sdc constraints/macros.sdc constraints/macro_timing.tcl)
 
 FLOW_COMMON  := flow/setup.tcl flow/stage.sh
-PLACE_COMMON := $(FLOW_COMMON) flow/place_settings.tcl flow/control_nets.tcl
+PLACE_COMMON := $(FLOW_COMMON) flow/place_settings.tcl flow/control_nets.tcl flow/spares.tcl
 SCAN_COMMON  := flow/scan_chains.tcl flow/scan_trace.tcl flow/scan_restitch.tcl
 ROUTE_COMMON := $(PLACE_COMMON) $(REPAIR_HOOK) flow/report_stage.tcl flow/test_modes.tcl flow/balance_trees.tcl flow/balance_partitions.tcl flow/mend_hold.tcl flow/edge_margins.tcl
 MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
@@ -290,7 +290,7 @@ VIEWS        := $(BUILD)/views
 MODES        := func shift capture
 SDC_HELPER   := /opt/signoff/sdc.tcl
 
-.PHONY: views abstract-top handoff-sdc check-handoff-sdc signoff insertion
+.PHONY: views abstract-top handoff-sdc check-handoff-sdc check-spares signoff insertion
 
 abstract-top: finish-top
 	$(STAGE) $(TOP_DIR)/.abstract.stamp $(TOP_DIR)/abstract.log \
@@ -349,6 +349,11 @@ views: gds abstract abstract-top handoff-sdc
 # Clock insertion of both levels by mode and corner: a report, no check
 insertion:
 	env TIMER="$(PNR_RUN)" STAGE=$(or $(INSERTION_STAGE),final) bash tests/insertion/run_insertion.sh
+
+# Spare cells of both routed levels, by kind and region, with the largest
+# distance from a register to a cluster
+check-spares:
+	bash tests/spares/run_spares.sh
 
 # Each written SDC against the committed one, on the routed database
 check-handoff-sdc:

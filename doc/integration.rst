@@ -310,3 +310,50 @@ top's runs take the partitions from their RTL, which passes ``scan_in``
 straight to ``scan_out``, so each chain holds the top's own flops alone.
 ``tests/scan_shift`` shifts the full chains of the top's file through both
 routed netlists.
+
+9 Spare Cells and Metal-Only Changes
+====================================
+
+Both levels carry clusters of spare cells for a functional fix after the base
+layers are made (specification, section 7.1). Each cluster holds NAND2 x2,
+NOR2 x2, INV x2, BUF, AOI21, OAI21, XOR2, two flops without reset
+(DFFHQNx1) and a tie-low and a tie-high cell. The kit has no 2:1 mux; a mux
+is built from an AOI21 or OAI21 and an inverter. Cells are named
+``spare_cNN_KIND_K`` and the cluster's tie net ``spare_cNN_lo``. Every spare
+input is on that tie net, every output is open, and the spare flops' clock
+pins hang on the clock tree of the register that anchors the cluster,
+ungated. No spare is in a scan chain. Each spare is fixed in place and marked
+dont_touch, so no repair has resized, moved or removed one.
+``make check-spares`` reports them by kind and region, with the largest
+distance from a register to a cluster.
+
+A metal-only fix uses them as follows:
+
+* The base layers stay: diffusion, poly, the contacts to them, and M1, where
+  the cells' pins and rails are drawn. Every cell, spare or not, keeps its
+  place and its master.
+* The fix changes the vias V1 and up and the signal routing on M2 to M7 at the
+  top (M2 to M6 in the partition): a spare input is cut from its tie net and
+  joined to the logic it now reads, a spare output is joined to its loads,
+  and a net that the fix replaces is cut. A flop that the fix needs already has
+  its clock; only D and QN are wired. M8 and M9 (the top's supply straps) are
+  not touched.
+* The flow stage is an ECO on the routed database (``final.odb`` of the level),
+  in the manner of the flow's ECO stage (``flow/eco.tcl``): read the routed
+  database, start an incremental global route, reconnect the spare pins
+  named by the fix with the database's own connect and disconnect, destroy
+  the wires of every net whose pins changed, end the incremental global
+  route, and run detailed routing. Placement does not run, and no repair
+  that may insert or resize a cell runs. The GDS, the netlist, the
+  parasitics and the views are then written as after the flow's last stage,
+  and the sign-off command runs again. Its ``frozen`` check, with
+  ``keep = ["placement", "base_layers"]`` against the released database,
+  shows that the change is metal-only.
+* A fix wider than one cluster takes cells from the next; the clusters stand
+  at most 30 um (partition) and 50 um (top) from any register, so the new
+  wires stay local. A fix inside a partition changes the partition and every
+  copy of it at once, since the top places four copies of one layout.
+
+No metal-only change has been made on this layout: the steps above are the
+plan for one, and neither they nor the ``frozen`` check on such a change have
+been run.

@@ -654,6 +654,30 @@ Level                  Synthesis   Placed cells  Hold buffers  Memories  Taps   
 flattened              94,179      121,480       5,220         19        16,484   270,889
 =====================  ==========  ============  ============  ========  =======  ========
 
+7.1 Spare Cells
+---------------
+
+Each level carries clusters of spare cells, so that a functional fix after
+the base layers are made goes in metal only (integration notes, section 9).
+The clusters follow the registers: the level's standard-cell area is cut into
+square bins, 30 um in the partition and 50 um in the top, and each bin that
+holds registers of the level gets one cluster, at the register nearest the
+centroid of the bin's registers. The top's clusters therefore stand in its
+strips and channels, never over a partition. A cluster holds 14 cells of
+kinds that the design itself uses: NAND2x1 and NOR2x1 (two each), INVx1 (two),
+BUFx2, AOI21x1, OAI21x1, XOR2x2, two DFFHQNx1 (no reset, as every register
+of the design), TIELOx1 and TIEHIx1. The kit has no 2:1 mux. Every input is
+tied low, every output is open, and no spare is in a scan chain. They are
+added after global placement and before the clock tree, fixed in place, and
+kept from every repair.
+
+The spare flops hang on the clock tree, each on the ungated clock of the
+register that anchors its cluster. A fix that uses one then needs no new
+clock wiring, which a metal-only change could not balance, and the tree is
+built and timed with them from the start; the cost is the clock pin load of
+two flops a cluster.
+
+
 8 Power
 =======
 

@@ -133,6 +133,10 @@ if {[llength $config(balance_partition_muxes)] > 0} {
 }
 report_stage 5_cts_tree
 
+# The tree now clocks the spare flops: from here no step may change them
+source [file join [file dirname [info script]] spares.tcl]
+protect_spares flops
+
 # Extra hold margin where flat timing needs it, for the repairs only
 edge_derates
 

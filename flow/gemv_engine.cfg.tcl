@@ -120,3 +120,12 @@ set config(hold_buffers_pct)  20
 
 # Fill
 set config(fill_cells)        {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# Spares
+# One cluster of 14 cells for each 50 um square that holds registers of the
+# top's own logic. The top's registers lie thinly along its strips and
+# channels, so a bin holds fewer of them than the partition's: at 40 um the
+# top took 43 clusters (602 cells, 1.8% of its own cells, every register
+# within 29.7 um); at 50 um it takes 33 clusters (462 cells, 1.4%), and
+# every register stays within 50 um, a short route on M2 to M5 (run 17).
+set config(spare_pitch)       50

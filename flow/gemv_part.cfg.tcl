@@ -68,11 +68,15 @@ set config(balance_partition_muxes) {}
 # Hold margins by need: flat timing read every path inside the partition
 # as the partition alone did (run 15, within 0.1 ps at FF in func and
 # shift), so the partition keeps only the margin of gemv_engine.cfg.tcl,
-# 5 ps at every stage. Its edge paths get theirs at the top.
+# 5 ps at every stage. Its edge paths get theirs at the top. The ECO aims
+# at 9 ps, as the top's: the sign-off command read the partition's hold at
+# FF +1.6 ps in release 1.1 (run 16, the wt_data input path), where the
+# flow had aimed at 5 ps, so sign-off's extraction reads up to 3.4 ps
+# tighter here too, and 9 ps leaves the +3 ps that the release keeps.
 set config(setup_margin)      10
 set config(hold_margin)       5
 set config(hold_cells)        {HB*xp67_ASAP7_75t_*}
-set config(eco_hold_margin)   5
+set config(eco_hold_margin)   9
 set config(edge_early_derate) {}
 set config(port_hold_extra)   {}
 set config(mend_cell)         HB2xp67_ASAP7_75t_R
@@ -85,3 +89,10 @@ set config(hold_buffers_pct)  20
 
 # Fill
 set config(fill_cells)        {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# Spares
+# One cluster of 14 cells for each 30 um square that holds registers: 21
+# clusters, 294 cells, 1.3% of the partition's cells, with every register
+# within 21.9 um of a cluster (run 17), a short route on M2 and M3 for a
+# fix. A wider bin would leave registers by the banks farther away.
+set config(spare_pitch)       30

@@ -9,6 +9,10 @@ source [file join [file dirname [info script]] place_settings.tcl]
 # Placement
 global_placement -timing_driven -incremental -density $config(place_density)
 
+# Spare clusters, once the chains are stitched and the registers placed
+source [file join [file dirname [info script]] spares.tcl]
+insert_spares
+
 # Every port that switches meets a buffer of its own first, so its pin
 # sees one known load and one known driver.
 buffer_ports -inputs -outputs
@@ -50,6 +54,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $config(slew_margin)
 source [file join [file dirname [info script]] control_nets.tcl]
 detailed_placement
+fix_spares
 improve_placement
 check_placement -verbose
 

@@ -65,6 +65,9 @@ engine_job=$!
 run place            make place THREADS="$threads"
 run check_floorplan  make check-floorplan CHECK_STAGE=4_place
 run check_fault      bash tests/floorplan/check_fault.sh
+run spares           env SPARE_STAGE=4_place bash tests/spares/run_spares.sh
+run macro_corners    python3 constraints/macro_corners.py "${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/lib/NLDM" \
+                       --check constraints/macro_timing.tcl
 run equivalence      make prove-placed-part THREADS="$threads"
 ( run early_part     signoff run signoff/gemv_part.toml --early build/gemv_part/4_place.def \
                        --out build/signoff/landing_early_part -j "$early_jobs" ) > "$logs/group_early_part.out" 2>&1 &

@@ -21,7 +21,7 @@ def classify(master):
 
 
 def count(path):
-    totals = {"cells": 0, "memories": 0, "partitions": 0, "taps": 0, "fill": 0, "hold": 0}
+    totals = {"cells": 0, "memories": 0, "partitions": 0, "taps": 0, "fill": 0, "hold": 0, "spares": 0}
     declared = None
     inside = False
     with open(path) as layout:
@@ -39,7 +39,9 @@ def count(path):
                     totals[kind] += 1
                     if kind == "cells" and re.match(r"(mend_)?hold\d*", match.group(1)):
                         totals["hold"] += 1
-    found = sum(totals.values()) - totals["hold"]
+                    if kind == "cells" and re.match(r"spare_c\d+_", match.group(1)):
+                        totals["spares"] += 1
+    found = sum(totals.values()) - totals["hold"] - totals["spares"]
     if declared is None or found != declared:
         sys.exit(f"{path}: read {found} components, the DEF declares {declared}")
     return totals
@@ -53,9 +55,9 @@ def main():
     if top["partitions"] != PARTITIONS:
         sys.exit(f"{sys.argv[2]}: {top['partitions']} partitions, expected {PARTITIONS}")
     flat = {key: top[key] + PARTITIONS * part[key] for key in part if key != "partitions"}
-    print(f"{'level':<22}{'cells':>9}{'of them hold':>14}{'memories':>10}{'taps':>8}{'fill':>9}")
+    print(f"{'level':<22}{'cells':>9}{'of them hold':>14}{'spares':>8}{'memories':>10}{'taps':>8}{'fill':>9}")
     for name, totals in (("gemv_part", part), ("gemv_engine (own)", top), ("flattened", flat)):
-        print(f"{name:<22}{totals['cells']:>9}{totals['hold']:>14}{totals['memories']:>10}{totals['taps']:>8}"
+        print(f"{name:<22}{totals['cells']:>9}{totals['hold']:>14}{totals['spares']:>8}{totals['memories']:>10}{totals['taps']:>8}"
               f"{totals['fill']:>9}")
     print(f"INSTANCES {flat['cells'] + flat['memories']} (cells and memories, flattened, without taps and fill)")
 
