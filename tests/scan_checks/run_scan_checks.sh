@@ -25,7 +25,7 @@ for file in "${libs[@]}" "$top_netlist" "$top_spef"; do
   [ -f "$file" ] || { echo "no $file"; exit 1; }
 done
 
-env CHECK_ROOT="$root" CHECK_LIBS="${libs[*]}" CHECK_TOP_NETLIST="$top_netlist" CHECK_TOP_SPEF="$top_spef" \
+env SIGNOFF_ROLE=slow CHECK_ROOT="$root" CHECK_LIBS="${libs[*]}" CHECK_TOP_NETLIST="$top_netlist" CHECK_TOP_SPEF="$top_spef" \
   timeout 1800 sta -no_splash -no_init -exit tests/scan_checks/scan_checks.tcl > "$work/sta.log" 2>&1
 status=$?
 grep -e '^MISSING' -e '^SCAN CHECKS' "$work/sta.log"

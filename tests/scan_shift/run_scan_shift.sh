@@ -39,7 +39,10 @@ yosys -q -l "$work/cells.log" -p "read_verilog -lib $root/tb/cells/kit_cells.v; 
   delete =A:blackbox; write_verilog -noattr $work/cells.v" > /dev/null 2>&1 \
   || { echo "writing the cell models failed, see $work/cells.log"; exit 1; }
 
-cat "$part_netlist" "$top_netlist" | awk '$NF == "();" { print $1 }' | sort -u > "$work/physical.txt"
+# A cell with no connection is a physical cell, unless it is a spare, whose
+# outputs are open by design: a spare tie-high cell has no connection at all
+# and keeps its model.
+cat "$part_netlist" "$top_netlist" | awk '$NF == "();" && $2 !~ /^spare_c[0-9]+_/ { print $1 }' | sort -u > "$work/physical.txt"
 while read -r cell; do
   if grep -q "^module $cell\b" "$work/cells.v"; then
     echo "$cell has signal pins in its model but none in the netlist"
