@@ -677,6 +677,24 @@ clock wiring, which a metal-only change could not balance, and the tree is
 built and timed with them from the start; the cost is the clock pin load of
 two flops a cluster.
 
+The table gives the spares of release 1.2 (run 17, ``make check-spares`` on
+the routed layouts). The share counts spares among the level's placed cells
+without taps and fill. About 1% is usual; the partition takes 1.3% and the
+top 1.4%, since the bins are sized by distance to the registers rather
+than by count, and the top's registers lie thinly along its strips and
+channels.
+
+===========  ===  ==========  ========  =====  ==================================
+Level        Bin  Clusters    Cells     Share  Largest register-to-cluster
+                                               distance
+===========  ===  ==========  ========  =====  ==================================
+gemv_part    30   21          294       1.3%   21.9 um (bound 30 um)
+gemv_engine  50   33          462       1.4%   37.4 um (bound 50 um)
+flattened         117         1,638     1.3%
+===========  ===  ==========  ========  =====  ==================================
+
+Bins are in um; the flattened row counts four partitions and the top.
+
 
 8 Power
 =======

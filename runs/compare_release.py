@@ -38,9 +38,14 @@ def instances(build):
     rows = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"^(gemv_part|gemv_engine \(own\)|flattened)\s+(\d+)\s+(\d+)\s+(\d+)", line)
+            # cells, hold, [spares,] memories, taps, fill: the spares column
+            # came with release 1.2
+            match = re.match(r"^(gemv_part|gemv_engine \(own\)|flattened)((?:\s+\d+){5,6})\s*$", line)
             if match:
-                rows[match.group(1)] = (int(match.group(2)) + int(match.group(4)), int(match.group(3)))
+                numbers = [int(value) for value in match.group(2).split()]
+                spares = numbers[2] if len(numbers) == 6 else 0
+                memories = numbers[3] if len(numbers) == 6 else numbers[2]
+                rows[match.group(1)] = (numbers[0] + memories, numbers[1], spares)
     if len(rows) != 3:
         sys.exit(f"{path}: {len(rows)} of 3 rows read")
     return rows
@@ -94,9 +99,10 @@ def main():
     rows = []
     for name in ("gemv_part", "gemv_engine (own)", "flattened"):
         rows.append([name, f"{counts[before][name][0]:,}", f"{counts[after][name][0]:,}",
-                     f"{counts[before][name][1]:,}", f"{counts[after][name][1]:,}"])
+                     f"{counts[before][name][1]:,}", f"{counts[after][name][1]:,}",
+                     f"{counts[before][name][2]:,}", f"{counts[after][name][2]:,}"])
     print(table(["Level", f"Instances {labels[0]}", f"Instances {labels[1]}",
-                 f"Hold {labels[0]}", f"Hold {labels[1]}"], rows))
+                 f"Hold {labels[0]}", f"Hold {labels[1]}", f"Spares {labels[0]}", f"Spares {labels[1]}"], rows))
 
 
 if __name__ == "__main__":

@@ -7,7 +7,8 @@
 # Reads the components and nets of a level's DEF. Spares are the instances
 # named spare_cNN_KIND_K (flow/spares.tcl); a cluster is one NN, and its
 # place is the mean of its cells' origins. Prints the spares by kind and by
-# region (the die cut into a 3 x 3 grid), and the largest distance from any
+# region (the die cut into a 3 x 3 grid; a cell counts where it stands, a
+# cluster where its centre stands), and the largest distance from any
 # register of the level (flops and latches, spares aside) to the nearest
 # cluster, from cell origins. With PARTITION_DEF, the level is the top:
 # the partitions' outlines come from that DEF, and no spare may lie over one.
@@ -160,11 +161,15 @@ def main():
 
     # Regions: the die in a 3 x 3 grid
     names = [["SW", "S", "SE"], ["W", "C", "E"], ["NW", "N", "NE"]]
+    def region(x, y):
+        col = min(2, int(3 * (x - die[0]) // (die[2] - die[0])))
+        row = min(2, int(3 * (y - die[1]) // (die[3] - die[1])))
+        return names[row][col]
+
     regions = defaultdict(Counter)
     for name, (cluster, kind, master, status, place) in spares.items():
-        col = min(2, 3 * (place[0] - die[0]) // (die[2] - die[0]))
-        row = min(2, 3 * (place[1] - die[1]) // (die[3] - die[1]))
-        regions[names[row][col]][kind] += 1
+        regions[region(*place)][kind] += 1
+    cluster_regions = Counter(region(*places[cluster]) for cluster in places)
 
     # Distance from each register to the nearest cluster
     worst = (0.0, None)
@@ -189,9 +194,9 @@ def main():
         print(f"{kind:<8}{masters.get(kind, '-'):<24}{kinds[kind]:>6}")
     print(f"{'region':<8}{'spares':>7}{'clusters':>10}")
     for row in reversed(names):
-        for region in row:
-            count = sum(regions[region].values())
-            print(f"{region:<8}{count:>7}{count // sum(KINDS.values()):>10}")
+        for area in row:
+            count = sum(regions[area].values())
+            print(f"{area:<8}{count:>7}{cluster_regions[area]:>10}")
     print(f"largest register-to-cluster distance {um(worst[0]):.1f} um ({worst[1]}), bound {bound:g} um")
     if um(worst[0]) > bound:
         failures.append(f"register {worst[1]} lies {um(worst[0]):.1f} um from the nearest cluster, over {bound:g} um")
