@@ -615,8 +615,9 @@ against the core area.
   four macros of 16.72 x 84.0 um, or 5,618 um2. At 54% starting utilization
   its core is (3,700 + 5,618) / 0.54 = 17,260 um2, near 173 x 100 um. As
   built, its core is 166.7 x 100.2 um (16,698 um2) in a die of 16,988 um2,
-  and it holds 21,938 placed cells, a final utilization of 59% by the
-  layout tool's report (run 16; 26,115 cells and 60.7% in release 1.0, run
+  and it holds 22,543 placed cells, spares included, a final utilization
+  of 59.6% by the detailed placer's report (run 18, release 1.2; 21,938
+  cells in release 1.1, run 16; 26,115 cells and 60.7% in release 1.0, run
   12). The 84 um macros leave 16 um of the height for rows and halos.
 * The south strip is set by the keep-out, not by cell area. 30 um of keep-out
   with about 9 um on each side for the port and output registers gives 48 um,
@@ -635,24 +636,27 @@ against the core area.
   tracks less the power straps, and drop into the central channel at the south
   edge of partitions 1 and 3.
 
-The table gives the measured size of each level after routing (run 16,
-release 1.1, from ``tests/size/instance_count.py`` on the routed layouts).
-Cells are standard cells without taps and fill; hold buffers are among them.
-The flattened row counts the top with its four partitions. The estimate of
-about 115,000 instances (four partitions of 25,000 cells and a top of 15,000)
-compares with 121,499 instances flattened, cells and memories, of which
-5,220 are hold buffers. Release 1.0 placed 155,966, of which 39,910 were hold
-buffers: its chains were stitched before the clock tree, its hold repair
-also padded ends that met the margin, and every path kept 10 ps of margin
-(run 15 gives the causes and the changes).
+The table gives the measured size of each level after routing (run 18,
+release 1.2, from ``tests/size/instance_count.py`` on the routed layouts).
+Cells are standard cells without taps and fill; hold buffers and spares are
+among them. The flattened row counts the top with its four partitions. The
+estimate of about 115,000 instances (four partitions of 25,000 cells and a
+top of 15,000) compares with 124,006 instances flattened, cells and
+memories, of which 6,834 are hold buffers and 1,638 spares. Release 1.1
+placed 121,499, with 5,220 hold buffers and no spares; release 1.0 placed
+155,966, of which 39,910 were hold buffers: its chains were stitched before
+the clock tree, its hold repair also padded ends that met the margin, and
+every path kept 10 ps of margin (run 15 gives the causes and the changes).
+Release 1.2 adds the spares and aims hold repair at 9 ps after routing,
+where release 1.1 aimed at 5 ps (run 18 gives the reason).
 
-=====================  ==========  ============  ============  ========  =======  ========
-Level                  Synthesis   Placed cells  Hold buffers  Memories  Taps     Fill
-=====================  ==========  ============  ============  ========  =======  ========
-``gemv_part``          19,294      21,938        396           4         2,358    35,629
-``gemv_engine``, own   17,003      33,728        3,636         3         7,052    128,373
-flattened              94,179      121,480       5,220         19        16,484   270,889
-=====================  ==========  ============  ============  ========  =======  ========
+=====================  ==========  ============  ============  ======  ========  =======  ========
+Level                  Synthesis   Placed cells  Hold buffers  Spares  Memories  Taps     Fill
+=====================  ==========  ============  ============  ======  ========  =======  ========
+``gemv_part``          19,277      22,543        785           294     4         2,358    35,944
+``gemv_engine``, own   17,009      33,815        3,694         462     3         7,052    126,951
+flattened              94,117      123,987       6,834         1,638   19        16,484   270,727
+=====================  ==========  ============  ============  ======  ========  =======  ========
 
 7.1 Spare Cells
 ---------------
@@ -677,7 +681,7 @@ clock wiring, which a metal-only change could not balance, and the tree is
 built and timed with them from the start; the cost is the clock pin load of
 two flops a cluster.
 
-The table gives the spares of release 1.2 (run 17, ``make check-spares`` on
+The table gives the spares of release 1.2 (run 18, ``make check-spares`` on
 the routed layouts). The share counts spares among the level's placed cells
 without taps and fill. About 1% is usual; the partition takes 1.3% and the
 top 1.4%, since the bins are sized by distance to the registers rather

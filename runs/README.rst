@@ -8,7 +8,9 @@ Runs
 Each row is one run that decided something. Slack is the worst over the
 modes and corners that the run timed, in ps; DRC counts the router's
 markers after detailed routing; area is the die. Every timing figure that
-touches a memory macro rests on its typical-only view and is an estimate.
+touches a memory macro rests on its typical-only view and is an estimate;
+from run 17 on, that view is scaled to each corner by the kit's periphery
+cells (specification, section 4.2).
 
 The table lists the runs in order.
 
@@ -43,6 +45,10 @@ Run   Level        Stage reached         WNS (ps)   TNS (ps)  Hold (ps)   Overfl
 15    both         trials, flow timing   +15.6      0         +3.2        none       0         n/a          ``15_hold_recovery.rst``
 16    gemv_part    release 1.1           +55.6      0         +1.6        none       0         16,988       ``16_release_1_1.rst``
 16    gemv_engine  release 1.1           +38.6      0         +2.4        none       0         115,643      ``16_release_1_1.rst``
+17    gemv_part    trial, sign-off       +44.7      0         +6.7        none       0         16,982       ``17_release_1_2_trials.rst``
+17    gemv_engine  trial, sign-off       +19.5      0         +6.8        none       0         115,643      ``17_release_1_2_trials.rst``
+18    gemv_part    release 1.2           +44.7      0         +6.7        none       0         16,982       ``18_release_1_2.rst``
+18    gemv_engine  release 1.2           +19.5      0         +6.8        none       0         115,643      ``18_release_1_2.rst``
 ====  ===========  ====================  =========  ========  ==========  =========  ========  ===========  ================================
 
 Runs 02 and 03 report the layout tool's own timing; run 04 is the sign-off
@@ -50,13 +56,15 @@ command's. From run 10 on, DRC counts the markers of the sign-off command's
 drc check (M4.S.2 and M9.W.5 in runs 10 and 11). Run 15's row gives the
 layout tool's own timing of its third trial, the worst over both levels.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
-level (run 16), which the sign-off command compares against.
+level (run 18), which the sign-off command compares against. Run 17's
+figures were read off its reports before the machine that ran it was
+replaced; its logs were not kept.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit ``dd73216``. The whole sign-off runs of runs 07,
-10 to 14 and 16 called for no RTL change: each of their failures lies in the
+10 to 14 and 16 to 18 called for no RTL change: each of their failures lies in the
 layout flow, the grid, the sign-off configuration, the testbench or an own
 script. The landing checks measure coverage
 from the freeze on.
