@@ -233,8 +233,21 @@ constraints with the macro factors of each corner) gave::
     FLAT capture fast setup 1.040 hold 0.004
     FLAT TIMING PASS
 
-Flat hold at FF is +7 ps in func, +4 ps in shift and capture; release 1.1
-read +2 ps. Setup at SS is +32 ps in func.
+Against release 1.1's flat step (run 16), worst slack in ps:
+
+=======  ======  =========  =========  ========  ========
+Mode     Corner  Setup 1.1  Setup 1.2  Hold 1.1  Hold 1.2
+=======  ======  =========  =========  ========  ========
+func     SS      +48        +32        +20       +25
+func     FF      +228       +219       +2        +7
+shift    SS      +960       +959       +20       +25
+shift    FF      +1037      +1040      +2        +4
+capture  SS      +960       +959       +20       +25
+capture  FF      +1037      +1040      +2        +4
+=======  ======  =========  =========  ========  ========
+
+Flat hold at FF is +7 ps in func and +4 ps in shift and capture, at least
+the +3 ps that this release keeps; flat setup at SS is +32 ps in func.
 
 Cross-level skew and insertion
 ------------------------------
