@@ -211,7 +211,9 @@ from the end of BIST. ``STATUS.next_half`` gives the half of the next strip in
 that order that has no commit yet, which is the half the driver commits next. A
 commit to the other half is accepted and waits, and ``next_half`` does not move
 until the missing half is committed. The strips then run, and their weights and
-results follow, in half order.
+results follow, in half order. ``STATUS.commit_count`` counts the commits that
+have left the FIFO since core reset, modulo 4, so that the driver can tell
+after a fabric reset which of its commits were taken (section 10).
 
 A walker keeps its vector buffer until it finishes a strip whose commit had the
 last-strip bit set, and then moves to the other buffer. A half passes through
@@ -272,7 +274,13 @@ A served transfer takes one of three paths.
 * Handshake registers use a four-phase request and acknowledge with the core
   clock. ``ahb_hreadyout`` stays low until the acknowledge is seen, which takes
   a few fabric cycles that depend on the clock phases. A new request starts
-  only after the acknowledge has been seen low again.
+  only after the acknowledge has been seen low again, and only when the index
+  FIFO is empty, no posted write completes in that fabric cycle and no commit
+  is pending (section 5.2). A handshake read therefore sees every index word
+  and commit that got OKAY before it as taken by the core: ``STATUS`` read
+  right after a ``COMMIT`` shows the half in use, ``next_half`` moved on and
+  ``idle`` at 0. While the FIFO drains, the access waits, with
+  ``ahb_hreadyout`` low, for a few core and fabric cycles.
 
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` 0 and
 ``ahb_hresp`` 1, the second with both 1. ``ahb_hrdata`` is 0 with an ERROR,
@@ -312,7 +320,11 @@ Bits   Field           Meaning
 [5:4]  buffer_ready    bit 4+n set while vector buffer n is ready
 [6]    loader_filling  the loader has accepted part of a vector
 [7]    next_half       the half that the next commit in walker order names
+[9:8]  commit_count    commits that have left the FIFO since core reset, modulo 4
 =====  ==============  ==========================================================
+
+``commit_count`` is cleared by core reset only. A fabric reset and a BIST run
+leave it as it is.
 
 ``BIST_STATUS`` holds the following fields. Bit 31 and the fail bits are
 cleared by a start and by core reset.
@@ -342,7 +354,10 @@ The engine is idle when all of the following hold in the same core cycle:
 * BIST is not running,
 * no transfer is accepted on ``w0_``, ``w1_`` or ``vec_`` in that cycle.
 
-A BIST start is decided in one core cycle against this condition.
+A BIST start is decided in one core cycle against this condition. A handshake
+read of ``STATUS`` starts only once the FIFO is empty and no commit is pending
+(section 8.1), so an ``idle`` of 1 read after the driver's last commit got OKAY
+means that the commit's strip has ended and its results have left.
 
 8.4 Error responses
 -------------------
@@ -409,7 +424,10 @@ Fabric reset during a pending access        The access ends with the bus reset. 
                                             free. The driver reads ``BIST_STATUS`` after the reset.
 Fabric reset with entries in the FIFO       Entries that leave before the core sees the reset (within 3 core
                                             cycles) take effect, and the rest are lost. The driver reads
-                                            ``STATUS`` and ``HALF_STATE`` to find which.
+                                            ``STATUS.commit_count`` to find which commits were taken
+                                            (section 10).
+Handshake read behind posted writes         The read waits until the FIFO is empty and no commit is pending,
+                                            then reads the core's state with those writes taken.
 Fabric reset with the acknowledge high      The core drops the acknowledge, and the first request after the
                                             reset waits until it is seen low.
 ==========================================  ================================================================
@@ -442,8 +460,10 @@ A core reset alone aborts the work in flight. The halves, vector buffers, rings,
 credits and result sets are emptied, and the index and vector must be loaded
 again from half 0 and buffer 0. On the AHB-Lite side the FIFO is emptied, a
 posted write already answered is lost, and handshake and FIFO accesses get
-ERROR until the fabric's copy of the reset ends, 2 or 3 fabric edges after
-``core_rst_n`` rises. The peers of a cut strip must do the following.
+ERROR until the fabric's copy of the reset ends, at the third rising
+``fabric_clk`` edge after ``core_rst_n`` rises, or the fourth after a
+metastable first sample, counting the first edge after the rise as the first.
+An access whose address phase is sampled at the edge after that is served. The peers of a cut strip must do the following.
 
 ================  ============================================================================
 Peer              Action after a core reset
@@ -458,7 +478,19 @@ driver            Read ``STATUS`` until it answers OKAY, then reload the vector 
 ================  ============================================================================
 
 A fabric reset alone resets the slave and empties the FIFO, which discards an
-uncommitted index. Strips already committed run to their end, and their results
-leave on ``res_`` as usual. ``HALF_STATE`` then shows the core's view. The
-driver rewrites and commits every half that is writable and that it had not
-seen as ready before the reset.
+uncommitted index and any commit that had not left the FIFO. Strips already
+committed run to their end, and their results leave on ``res_`` as usual.
+``HALF_STATE`` then shows the core's view. The commits that left the FIFO
+before the core saw the reset are counted in ``STATUS.commit_count``, which the
+fabric reset does not clear. The driver finds and repeats the lost ones as
+follows.
+
+#. Keep a count of the commits that got OKAY since core reset, modulo 4.
+#. After the fabric reset, wait until the slave serves accesses again and read
+   ``STATUS``. The number of lost commits is the driver's count minus
+   ``commit_count``, modulo 4: 0, 1 or 2, since at most two commits, one per
+   half, can be outstanding.
+#. The lost commits are the last ones that got OKAY, in their order. Take the
+   driver's count back by that number, then for each lost commit, in order,
+   write its half's index again and commit it again, counting each OKAY as
+   before. A commit that was taken is not repeated: its strip runs to its end.
