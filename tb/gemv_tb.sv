@@ -653,6 +653,31 @@ module gemv_tb;
     end
   end
 
+  // COMMIT writes answered OKAY since core reset, as a driver counts them,
+  // with the time of the last answer and its place in the core clock period
+  int      commits_answered;
+  realtime commit_answer_time;
+  real     commit_answer_phase;
+  bit      commit_data_phase;
+
+  always @(posedge fabric_clk) begin
+    if (!core_rst_n) begin
+      commits_answered = 0;
+    end
+    if (!fabric_rst_n) begin
+      commit_data_phase = 0;
+    end else begin
+      if (commit_data_phase && ahb_hreadyout && !ahb_hresp) begin
+        commits_answered++;
+        commit_answer_time  = $realtime;
+        commit_answer_phase = ($realtime - last_core_edge) / core_period;
+      end
+      if (ahb_hready) begin
+        commit_data_phase = ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == COMMIT;
+      end
+    end
+  end
+
   // Edge of the first stream beat after a core reset, for the record
   int core_first_beat_edge;
 
@@ -853,6 +878,16 @@ module gemv_tb;
     return INDEX_BASE + 12'(half * 512 + 4 * word);
   endfunction
 
+  // Index words that hold the strip's columns, partition by partition
+  function automatic void push_index_words(gemv_strip strip, ref ahb_request_t requests[$]);
+    for (int part = 0; part < PARTS; part++) begin
+      for (int group = 0; group < strip.index_words_used(); group++) begin
+        requests.push_back(ahb_request(1, index_address(strip.half, 32 * part + group),
+                                       strip.index_word(32 * part + group)));
+      end
+    end
+  endfunction
+
   // ==========================================================================
   // Index loader
   // ==========================================================================
@@ -1028,6 +1063,19 @@ module gemv_tb;
 
   task automatic wait_fabric_cycles(int cycles);
     repeat (cycles) @(posedge fabric_clk);
+  endtask
+
+  // Returns at a fabric edge whose distance from the last core edge, as a
+  // fraction of the core period, lies in [from, from + width)
+  task automatic wait_core_phase(real from, real width);
+    real phase;
+    int  edges;
+    edges = 0;
+    do begin
+      @(posedge fabric_clk);
+      phase = ($realtime - last_core_edge) / core_period;
+      edges++;
+    end while ((phase < from || phase >= from + width) && edges < 64);
   endtask
 
   task automatic wait_results();
@@ -1534,6 +1582,145 @@ module gemv_tb;
     strips[0] = new_strip(vector, 200, 1, 80);
     queue_strip(strips[0]);
     expect_idle();
+
+    run_commit_recovery();
+  endtask
+
+  // Index words and COMMITs of two strips back to back, then a fabric reset
+  // at a range of delays after the second OKAY. The driver takes its count
+  // of OKAY commits less STATUS.commit_count, modulo 4, as the number lost,
+  // and writes and commits those again in order. No vector is sent before
+  // that, so HALF_STATE still shows which commits the core took, and the two
+  // must agree. The senders then send the two strips and nothing more.
+  // A wrong case is cleared by a core reset, and the wrong cases fail
+  // together at the end. Without a metastable sample both commits leave the
+  // FIFO before the core sees the reset, so no commit is lost here.
+  task automatic run_commit_recovery();
+    localparam int  CASES  = 16;
+    localparam real FIRST  = 0.1;
+    localparam real STEP   = 0.3;
+    localparam int  CYCLES = 3000;
+    gemv_vector    vector;
+    gemv_strip     strips [2];
+    index_job      job;
+    ahb_request_t  requests [$];
+    ahb_response_t responses [$];
+    logic [31:0]   data [$];
+    logic [31:0]   status;
+    logic [31:0]   final_status;
+    logic [31:0]   state;
+    ahb_response_t response;
+    int            answered;
+    int            count;
+    int            lost;
+    int            taken;
+    int            polls;
+    longint        limit;
+    real           delay;
+    real           phase;
+    string         problem;
+    string         verdict;
+    string         wrong_delays;
+
+    wrong_delays = "";
+    for (int n = 0; n < CASES; n++) begin
+      delay     = FIRST + STEP * real'(n);
+      vector    = new(64);
+      strips[0] = new_strip(vector, 64, 0, 60);
+      strips[1] = new_strip(vector, 64, 1, 60);
+      requests  = {};
+      push_index_words(strips[0], requests);
+      push_index_words(strips[1], requests);
+      requests.push_back(ahb_request(1, COMMIT, commit_word(strips[0])));
+      requests.push_back(ahb_request(1, COMMIT, commit_word(strips[1])));
+
+      // fabric reset at the delay after the second OKAY
+      answered = commits_answered;
+      limit    = fabric_cycle + 200;
+      fork
+        ahb_run(requests, responses, data);
+        begin
+          wait (commits_answered == answered + 2 || fabric_cycle > limit);
+          #(delay);
+          phase        = ($realtime - last_core_edge) / core_period;
+          fabric_rst_n = 1'b0;
+          repeat (10) @(posedge fabric_clk);
+          #0.1;
+          fabric_rst_n = 1'b1;
+        end
+      join
+      problem = "";
+      foreach (responses[i]) begin
+        if (responses[i] != AHB_OKAY && problem == "") begin
+          problem = $sformatf("write %0d to %h answered %s", i, requests[i].address, responses[i].name());
+        end
+      end
+
+      // lost commits from the driver's count and commit_count
+      wait_fabric_open();
+      ahb_read(STATUS, status, response);
+      read_register(HALF_STATE, state);
+      count = commits_answered;
+      lost  = (count - int'(status[9:8])) & 3;
+      taken = int'(!state[strips[0].half]) + int'(!state[strips[1].half]);
+      if (problem == "" && response != AHB_OKAY) begin
+        problem = $sformatf("STATUS after the reset answered %s", response.name());
+      end
+      if (problem == "" && state[strips[0].half] && !state[strips[1].half]) begin
+        problem = "HALF_STATE shows the second commit taken without the first";
+      end
+      if (problem == "" && lost != 2 - taken) begin
+        problem = $sformatf("commit_count gives %0d lost, HALF_STATE %0d", lost, 2 - taken);
+      end
+
+      // the senders send both strips, and the driver commits the lost ones again
+      final_status = '0;
+      if (problem == "") begin
+        queue_vector(vector);
+        foreach (strips[s]) begin
+          queue_results(strips[s]);
+          queue_weights(strips[s]);
+        end
+        for (int s = 2 - lost; s < 2; s++) begin
+          job = new(strips[s]);
+          load_index(job);
+        end
+        limit = core_cycle + CYCLES;
+        while ((strips_checked < strips_expected || expected_queue.size() > 0) && core_cycle < limit) begin
+          @(posedge core_clk);
+        end
+        polls = 0;
+        do begin
+          read_register(STATUS, final_status);
+          polls++;
+        end while (!final_status[0] && polls < 20);
+        if (strips_checked < strips_expected) begin
+          problem = $sformatf("%0d of %0d strips ended", 2 - (strips_expected - strips_checked), 2);
+        end else if (final_status[7:0] !== {1'(next_half), 7'b000_0001}) begin
+          problem = $sformatf("STATUS %h at the end, expected idle", final_status);
+        end else if (final_status[9:8] !== 2'(commits_answered)) begin
+          problem = $sformatf("commit_count %0d at the end, the driver counted %0d", final_status[9:8],
+                              commits_answered & 3);
+        end
+      end
+
+      verdict = "";
+      if (problem != "") begin
+        verdict = {", WRONG: ", problem};
+      end
+      $display("commit recovery: case %0d at %0.3f ns, fabric reset %0.2f ns after the second OKAY at core phase %0.2f, HALF_STATE %b, STATUS %h, driver count %0d, lost %0d, STATUS at the end %h%s",
+               n, commit_answer_time + delay, delay, phase, state[1:0], status, count & 3, lost, final_status,
+               verdict);
+      if (problem != "") begin
+        wrong_delays = {wrong_delays, $sformatf(" %0.2f", delay)};
+        pulse_core_reset(14);
+        wait_core_side();
+      end
+    end
+    if (wrong_delays != "") begin
+      fail($sformatf("recovery by commit_count after a fabric reset went wrong with the reset at delays (ns)%s",
+                     wrong_delays));
+    end
   endtask
 
   // Writes and commits to busy halves, a commit behind reversed words
@@ -1634,6 +1821,64 @@ module gemv_tb;
       queue_weights(strips[s]);
     end
     expect_idle();
+
+    run_status_after_commit();
+  endtask
+
+  // STATUS read in the transfer right after a COMMIT, with the transfers
+  // started at a fabric edge in each twelfth of the core period in turn.
+  // The vector follows the read, so the engine is idle up to the commit and
+  // the strip cannot end before STATUS answers. The wrong cases fail
+  // together at the end.
+  task automatic run_status_after_commit();
+    localparam int CASES = 12;
+    gemv_vector    vector;
+    gemv_strip     strip;
+    ahb_request_t  requests [$];
+    ahb_response_t responses [$];
+    logic [31:0]   data [$];
+    logic [7:0]    expected;
+    int            read;
+    bit            wrong;
+    string         verdict;
+    string         stale_phases;
+
+    stale_phases = "";
+    for (int n = 0; n < CASES; n++) begin
+      vector   = new(48);
+      strip    = new_strip(vector, 48, 1, 50);
+      requests = {};
+      push_index_words(strip, requests);
+      requests.push_back(ahb_request(1, COMMIT, commit_word(strip)));
+      requests.push_back(ahb_request(0, STATUS));
+      read     = requests.size() - 1;
+      expected = {1'(!strip.half), 3'b000, 2'(1 << strip.half), 2'b00};
+
+      wait_core_phase(real'(n) / real'(CASES), 1.0 / real'(CASES));
+      ahb_run(requests, responses, data);
+
+      wrong = responses[read] != AHB_OKAY || data[read][7:0] !== expected;
+      for (int i = 0; i < read; i++) begin
+        wrong |= responses[i] != AHB_OKAY;
+      end
+      verdict = "";
+      if (wrong) begin
+        verdict      = ", WRONG";
+        stale_phases = {stale_phases, $sformatf(" %0.2f", commit_answer_phase)};
+      end
+      $display("status after commit: case %0d at %0.3f ns, COMMIT of half %0d OKAY at core phase %0.2f, STATUS %s %h, expected %h%s",
+               n, commit_answer_time, strip.half, commit_answer_phase, responses[read].name(), data[read],
+               expected, verdict);
+
+      // the strip runs and drains before the next case
+      queue_vector(vector);
+      queue_results(strip);
+      queue_weights(strip);
+      expect_idle();
+    end
+    if (stale_phases != "") begin
+      fail($sformatf("STATUS read right after an OKAY COMMIT was wrong at core phases%s", stale_phases));
+    end
   endtask
 
   // One bank of one partition gets a stuck bit in one word, and BIST must
