@@ -275,8 +275,10 @@ A served transfer takes one of three paths.
   clock. ``ahb_hreadyout`` stays low until the acknowledge is seen, which takes
   a few fabric cycles that depend on the clock phases. A new request starts
   only after the acknowledge has been seen low again, and only when the index
-  FIFO is empty, no posted write completes in that fabric cycle and no commit
-  is pending (section 5.2). A handshake read therefore sees every index word
+  FIFO is empty, no posted write completes in that fabric cycle and the half
+  of every commit that got OKAY has been seen in use through the synchronized
+  ``half_in_use``, which is later than the commit leaving the FIFO (section
+  5.2). A handshake read therefore sees every index word
   and commit that got OKAY before it as taken by the core: ``STATUS`` read
   right after a ``COMMIT`` shows the half in use, ``next_half`` moved on and
   ``idle`` at 0. While the FIFO drains, the access waits, with
@@ -463,7 +465,8 @@ posted write already answered is lost, and handshake and FIFO accesses get
 ERROR until the fabric's copy of the reset ends, at the third rising
 ``fabric_clk`` edge after ``core_rst_n`` rises, or the fourth after a
 metastable first sample, counting the first edge after the rise as the first.
-An access whose address phase is sampled at the edge after that is served. The peers of a cut strip must do the following.
+An access whose address phase is sampled at the edge after that is served.
+The peers of a cut strip must do the following.
 
 ================  ============================================================================
 Peer              Action after a core reset
@@ -485,12 +488,18 @@ before the core saw the reset are counted in ``STATUS.commit_count``, which the
 fabric reset does not clear. The driver finds and repeats the lost ones as
 follows.
 
-#. Keep a count of the commits that got OKAY since core reset, modulo 4.
+#. Keep a count of the commits sent since core reset, modulo 4: each
+   ``COMMIT`` that got OKAY, and a ``COMMIT`` whose transfer the fabric reset
+   cut before its response, which may or may not have been taken.
 #. After the fabric reset, wait until the slave serves accesses again and read
    ``STATUS``. The number of lost commits is the driver's count minus
    ``commit_count``, modulo 4: 0, 1 or 2, since at most two commits, one per
    half, can be outstanding.
-#. The lost commits are the last ones that got OKAY, in their order. Take the
+#. The lost commits are the last ones counted, in their order. Take the
    driver's count back by that number, then for each lost commit, in order,
-   write its half's index again and commit it again, counting each OKAY as
-   before. A commit that was taken is not repeated: its strip runs to its end.
+   write its half's index again and commit it again, counting it as before.
+   A commit that was taken is not repeated: its strip runs to its end.
+
+A commit that got OKAY reaches the core within 3 core cycles, before the core
+sees the reset, so in practice only a cut commit is lost. The steps also
+cover an answered commit that a late synchronizer sample loses.
