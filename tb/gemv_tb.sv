@@ -1584,6 +1584,7 @@ module gemv_tb;
     expect_idle();
 
     run_commit_recovery();
+    run_cut_commit_recovery();
   endtask
 
   // Index words and COMMITs of two strips back to back, then a fabric reset
@@ -1720,6 +1721,198 @@ module gemv_tb;
     if (wrong_delays != "") begin
       fail($sformatf("recovery by commit_count after a fabric reset went wrong with the reset at delays (ns)%s",
                      wrong_delays));
+    end
+  endtask
+
+  // As above, with the fabric reset falling in the data phase of the second
+  // COMMIT, at a range of delays after the first OKAY, so that the cut commit
+  // is taken by the core in some cases and lost in others. The driver counts
+  // the cut commit as sent, then takes its count less STATUS.commit_count,
+  // modulo 4, as the number lost, and writes and commits the last ones
+  // counted again in order. The run fails unless both outcomes were reached.
+  task automatic run_cut_commit_recovery();
+    localparam int  CASES  = 16;
+    localparam real FIRST  = 0.1;
+    localparam real STEP   = 0.2;
+    localparam int  CYCLES = 3000;
+    gemv_vector    vector;
+    gemv_strip     strips [2];
+    ahb_request_t  requests [$];
+    ahb_response_t responses [$];
+    logic [31:0]   data [$];
+    logic [31:0]   status;
+    logic [31:0]   final_status;
+    logic [31:0]   state;
+    ahb_response_t response;
+    ahb_response_t cut_response;
+    int            sent;
+    int            answered;
+    int            count;
+    int            lost;
+    int            taken;
+    int            polls;
+    int            cut_lost;
+    int            cut_taken;
+    int            last;
+    bit            in_data_phase;
+    longint        limit;
+    real           delay;
+    real           phase;
+    realtime       reset_time;
+    string         problem;
+    string         outcome;
+    string         verdict;
+    string         wrong_delays;
+
+    sent         = commits_answered;
+    cut_lost     = 0;
+    cut_taken    = 0;
+    wrong_delays = "";
+    for (int n = 0; n < CASES; n++) begin
+      delay     = FIRST + STEP * real'(n);
+      vector    = new(64);
+      strips[0] = new_strip(vector, 64, 0, 60);
+      strips[1] = new_strip(vector, 64, 1, 60);
+      requests  = {};
+      push_index_words(strips[0], requests);
+      push_index_words(strips[1], requests);
+      requests.push_back(ahb_request(1, COMMIT, commit_word(strips[0])));
+      requests.push_back(ahb_request(1, COMMIT, commit_word(strips[1])));
+      last = requests.size() - 1;
+
+      // fabric reset at the delay after the first OKAY
+      answered      = commits_answered;
+      limit         = fabric_cycle + 200;
+      in_data_phase = 0;
+      fork
+        ahb_run(requests, responses, data);
+        begin
+          wait (commits_answered == answered + 1 || fabric_cycle > limit);
+          #(delay);
+          reset_time    = $realtime;
+          phase         = (reset_time - last_core_edge) / core_period;
+          in_data_phase = commit_data_phase;
+          fabric_rst_n  = 1'b0;
+          repeat (10) @(posedge fabric_clk);
+          #0.1;
+          fabric_rst_n = 1'b1;
+        end
+      join
+
+      // driver count: every OKAY commit and the cut one
+      cut_response = responses[last];
+      problem      = "";
+      for (int i = 0; i < last; i++) begin
+        if (responses[i] != AHB_OKAY && problem == "") begin
+          problem = $sformatf("write %0d to %h answered %s", i, requests[i].address, responses[i].name());
+        end
+      end
+      if (problem == "" && (cut_response != AHB_ABORTED || !in_data_phase)) begin
+        problem = $sformatf("the reset missed the data phase of the second COMMIT, which answered %s",
+                            cut_response.name());
+      end
+      foreach (responses[i]) begin
+        if (requests[i].address == COMMIT && responses[i] == AHB_OKAY) begin
+          sent++;
+        end
+      end
+      if (cut_response == AHB_ABORTED && in_data_phase) begin
+        sent++;
+      end
+
+      // lost commits from the driver's count and commit_count
+      wait_fabric_open();
+      ahb_read(STATUS, status, response);
+      read_register(HALF_STATE, state);
+      count = sent;
+      lost  = (sent - int'(status[9:8])) & 3;
+      taken = int'(!state[strips[0].half]) + int'(!state[strips[1].half]);
+      if (problem == "" && response != AHB_OKAY) begin
+        problem = $sformatf("STATUS after the reset answered %s", response.name());
+      end
+      if (problem == "" && lost > 2) begin
+        problem = $sformatf("commit_count gives %0d lost, more than the two outstanding", lost);
+      end
+      if (problem == "" && state[strips[0].half] && !state[strips[1].half]) begin
+        problem = "HALF_STATE shows the second commit taken without the first";
+      end
+      if (problem == "" && lost != 2 - taken) begin
+        problem = $sformatf("commit_count gives %0d lost, HALF_STATE %0d", lost, 2 - taken);
+      end
+
+      // the driver writes and commits the lost ones again, in order
+      if (problem == "") begin
+        sent -= lost;
+        for (int s = 2 - lost; s < 2 && problem == ""; s++) begin
+          requests = {};
+          push_index_words(strips[s], requests);
+          requests.push_back(ahb_request(1, COMMIT, commit_word(strips[s])));
+          ahb_run(requests, responses, data);
+          foreach (responses[i]) begin
+            if (responses[i] != AHB_OKAY && problem == "") begin
+              problem = $sformatf("rewrite of strip %0d: write %0d to %h answered %s", strips[s].id, i,
+                                  requests[i].address, responses[i].name());
+            end
+          end
+          if (responses[responses.size() - 1] == AHB_OKAY) begin
+            sent++;
+          end
+        end
+      end
+
+      // the senders send both strips once
+      final_status = '0;
+      if (problem == "") begin
+        queue_vector(vector);
+        foreach (strips[s]) begin
+          queue_results(strips[s]);
+          queue_weights(strips[s]);
+        end
+        limit = core_cycle + CYCLES;
+        while ((strips_checked < strips_expected || expected_queue.size() > 0) && core_cycle < limit) begin
+          @(posedge core_clk);
+        end
+        polls = 0;
+        do begin
+          read_register(STATUS, final_status);
+          polls++;
+        end while (!final_status[0] && polls < 20);
+        if (strips_checked < strips_expected) begin
+          problem = $sformatf("%0d of %0d strips ended", 2 - (strips_expected - strips_checked), 2);
+        end else if (final_status[7:0] !== {1'(next_half), 7'b000_0001}) begin
+          problem = $sformatf("STATUS %h at the end, expected idle", final_status);
+        end else if (final_status[9:8] !== 2'(sent)) begin
+          problem = $sformatf("commit_count %0d at the end, the driver counted %0d", final_status[9:8], sent & 3);
+        end
+      end
+
+      outcome = state[strips[1].half] ? "cut commit lost" : "cut commit taken";
+      verdict = "";
+      if (problem != "") begin
+        verdict = {", WRONG: ", problem};
+      end else if (lost > 0) begin
+        cut_lost++;
+      end else begin
+        cut_taken++;
+      end
+      $display("cut commit: case %0d at %0.3f ns, fabric reset %0.2f ns after the first OKAY at core phase %0.2f, second COMMIT %s, STATUS %h, HALF_STATE %b, driver count %0d, lost %0d, %s, STATUS at the end %h%s",
+               n, reset_time, delay, phase, cut_response.name(), status, state[1:0],
+               count & 3, lost, outcome, final_status, verdict);
+      if (problem != "") begin
+        wrong_delays = {wrong_delays, $sformatf(" %0.2f", delay)};
+        pulse_core_reset(14);
+        wait_core_side();
+        sent = 0;
+      end
+    end
+    $display("cut commit: lost in %0d right cases, taken in %0d", cut_lost, cut_taken);
+    if (wrong_delays != "") begin
+      fail($sformatf("recovery of a cut commit went wrong with the reset at delays (ns)%s after the first OKAY",
+                     wrong_delays));
+    end
+    if (cut_lost == 0 || cut_taken == 0) begin
+      fail($sformatf("the cut commit was lost in %0d cases and taken in %0d, so one outcome was never reached",
+                     cut_lost, cut_taken));
     end
   endtask
 
