@@ -80,6 +80,7 @@ module ahb_slave
   logic [1:0]  pending_set;
   logic [1:0]  pending_next;
   logic [1:0]  writable;
+  logic        fifo_busy;
 
   logic        address_phase;
   logic        word_access;
@@ -104,6 +105,10 @@ module ahb_slave
 
   assign commit_half       = ahb_hwdata[24];
   assign commit_length_bad = (ahb_hwdata[12:0] == 13'd0) | (ahb_hwdata[12:0] > MAX_LENGTH);
+
+  // A handshake waits for every posted write to leave the FIFO and for every
+  // commit to be seen in use, so that a read reflects the writes before it.
+  assign fifo_busy = ~fifo_empty | push | (|pending);
 
   // A push completing at this edge takes one entry from the room seen now.
   assign room_now = push ? fifo_room_two : fifo_room;
@@ -246,9 +251,9 @@ module ahb_slave
         end else if (~request) begin
           // A BIST start would overwrite index words still queued or a
           // commit not yet taken by the core, so it waits for neither.
-          if ((access_register == REG_BIST_CTRL) & ahb_hwdata[0] & (~fifo_empty | push | (|pending))) begin
+          if ((access_register == REG_BIST_CTRL) & ahb_hwdata[0] & fifo_busy) begin
             state_next = STATE_ERROR;
-          end else if (~acknowledge) begin
+          end else if (~acknowledge & ~fifo_busy) begin
             request_next          = 1'b1;
             request_register_next = access_register;
             request_start_next    = (access_register == REG_BIST_CTRL) & ahb_hwdata[0];

@@ -21,6 +21,7 @@ module core_handshake (
   input  logic [1:0]  vector_ready,
   input  logic        loader_filling,
   input  logic        next_half,
+  input  logic [1:0]  commit_count,
   input  logic        bist_busy,
   input  logic        bist_done,
   input  logic [18:0] bist_fail,
@@ -58,7 +59,7 @@ module core_handshake (
     value_error = 1'b0;
     case (request_register)
       REG_STATUS: begin
-        value = {24'd0, next_half, loader_filling, vector_ready, half_in_use, bist_busy, engine_idle};
+        value = {22'd0, commit_count, next_half, loader_filling, vector_ready, half_in_use, bist_busy, engine_idle};
       end
       REG_BIST_CTRL: begin
         value_error = request_start & ~engine_idle;

@@ -105,6 +105,7 @@ module gemv_engine
   logic [3:0]             last_element [2];
   logic [1:0]             last_vector;
   logic                   next_half;
+  logic [1:0]             commit_count;
 
   // vector
   logic [X_WIDTH-1:0]     vector_read_data [2];
@@ -288,6 +289,7 @@ module gemv_engine
     .vector_ready       (buffer_ready),
     .loader_filling     (loader_filling),
     .next_half          (next_half),
+    .commit_count       (commit_count),
     .bist_busy          (bist_running),
     .bist_done          (bist_done),
     .bist_fail          ({index_bist_fail, vector_bist_fail, part_bist_fail[3], part_bist_fail[2], part_bist_fail[1], part_bist_fail[0]}),
@@ -385,6 +387,7 @@ module gemv_engine
     .last_element       (last_element),
     .last_vector        (last_vector),
     .next_half          (next_half),
+    .commit_count       (commit_count),
     .bist_start         (bist_unit_start),
     .bist_hold          (bist_hold),
     .bist_done          (index_bist_done),

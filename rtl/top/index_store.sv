@@ -32,6 +32,7 @@ module index_store
   output logic [3:0]       last_element [2],
   output logic [1:0]       last_vector,
   output logic             next_half,
+  output logic [1:0]       commit_count,
 
   // test
   input  logic             test_mode,
@@ -134,6 +135,16 @@ module index_store
       half_early <= 1'b0;
     end else if (commit_valid) begin
       next_half <= ~next_half;
+    end
+  end
+
+  // Commits taken since core reset, modulo 4. A fabric reset and BIST leave
+  // the count, so that the driver can tell which commits a fabric reset lost.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_count <= '0;
+    end else begin
+      commit_count <= commit_count + {1'b0, commit_valid};
     end
   end
 
