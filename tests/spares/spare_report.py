@@ -13,11 +13,16 @@
 # cluster, from cell origins. With PARTITION_DEF, the level is the top:
 # the partitions' outlines come from that DEF, and no spare may lie over one.
 #
+# A spare that a metal fix has wired is used: one of its pins is on a net
+# other than its cluster's tie-low net (a flop's clock pin aside). Used
+# spares are listed with their nets, and the used flops are counted, since
+# they hold state outside the scan chains.
+#
 # Exits 1 when the level has no spare, when a cluster lacks a kind, when a
-# spare is not fixed in place, when a net joins a spare to anything but its
-# cluster's tie-low net or (a spare flop's clock pin) a clock net, when a
-# spare output drives a net, when a spare lies over a partition, or when the
-# largest distance exceeds BOUND_UM.
+# spare is not fixed in place, when a spare that is not used has a pin on
+# anything but its cluster's tie-low net or (a flop's clock pin) a clock
+# net, when a used spare's output is open or on a tie net, when a spare
+# lies over a partition, or when the largest distance exceeds BOUND_UM.
 import math
 import re
 import sys
@@ -122,9 +127,35 @@ def main():
             if kinds[kind] != count:
                 failures.append(f"cluster {cluster:02d}: {kinds[kind]} of kind {kind}, expected {count}")
 
-    # Connections: tie-low net of the cluster, or a clock net at a spare flop's CLK
+    # Used spares: a pin on a net other than the cluster's tie net
+    joined = defaultdict(dict)
     for net, pins in nets.items():
-        touched = [(inst, pin) for inst, pin in pins if inst in spares]
+        tie = re.match(r"^spare_c(\d+)_lo$", net)
+        for inst, pin in pins:
+            if inst in spares:
+                joined[inst][pin] = net
+    used = {}
+    for inst, pins in joined.items():
+        cluster, kind = spares[inst][0], spares[inst][1]
+        tie_net = f"spare_c{cluster:02d}_lo"
+        logic = {pin: net for pin, net in pins.items() if net != tie_net and not (kind == "dff" and pin == "CLK")}
+        if logic and kind not in ("tielo", "tiehi"):
+            used[inst] = pins
+            outputs = [pin for pin in pins if pin in OUTPUTS]
+            if not outputs or any(pins[pin] == tie_net for pin in outputs):
+                failures.append(f"{inst}: wired to logic with its output open or on the tie net")
+    for inst in spares:
+        if inst in used:
+            continue
+        cluster, kind = spares[inst][0], spares[inst][1]
+        if kind in ("dff", "nand2", "nor2", "inv", "buf", "aoi21", "oai21", "xor2") and not any(
+                pin not in OUTPUTS for pin in joined.get(inst, {})):
+            failures.append(f"{inst}: no input on a net")
+
+    # Connections of the spares not used: tie-low net of the cluster, or a
+    # clock net at a spare flop's CLK
+    for net, pins in nets.items():
+        touched = [(inst, pin) for inst, pin in pins if inst in spares and inst not in used]
         if not touched:
             continue
         tie = re.match(r"^spare_c(\d+)_lo$", net)
@@ -138,7 +169,8 @@ def main():
                 continue
             failures.append(f"{inst}/{pin}: on net {net}, which is not its cluster's tie net")
         if tie:
-            others = [inst for inst, _ in pins if inst not in spares or spares[inst][0] != int(tie.group(1))]
+            others = [inst for inst, _ in pins
+                      if inst not in used and (inst not in spares or spares[inst][0] != int(tie.group(1)))]
             if others:
                 failures.append(f"tie net {net} reaches {others[:3]}")
         else:
@@ -197,6 +229,15 @@ def main():
         for area in row:
             count = sum(regions[area].values())
             print(f"{area:<8}{count:>7}{cluster_regions[area]:>10}")
+    if used:
+        flops = sorted(inst for inst in used if spares[inst][1] == "dff")
+        print(f"used by a metal fix: {len(used)} spares, {len(flops)} of them flops, which hold state "
+              f"outside the scan chains")
+        for inst in sorted(used, key=lambda name: (spares[name][0], name)):
+            nets_of = ", ".join(f"{pin}={net}" for pin, net in sorted(used[inst].items()))
+            print(f"  {inst:<22}{spares[inst][1]:<7}{nets_of}")
+    else:
+        print("used by a metal fix: none")
     print(f"largest register-to-cluster distance {um(worst[0]):.1f} um ({worst[1]}), bound {bound:g} um")
     if um(worst[0]) > bound:
         failures.append(f"register {worst[1]} lies {um(worst[0]):.1f} um from the nearest cluster, over {bound:g} um")
@@ -204,8 +245,8 @@ def main():
         print(f"fail: {failure}")
     if failures:
         sys.exit(f"SPARES FAIL: {len(failures)} findings")
-    print(f"SPARES PASS: {len(spares)} cells in {len(clusters)} clusters, every register within "
-          f"{um(worst[0]):.1f} um of one")
+    print(f"SPARES PASS: {len(spares)} cells in {len(clusters)} clusters, {len(spares) - len(used)} free, "
+          f"every register within {um(worst[0]):.1f} um of one")
 
 
 main()
