@@ -23,6 +23,14 @@ synth = "build/syn/gemv_engine/synth.v"
 def   = "build/gemv_engine/final.def"
 gds   = "build/gemv_engine/final.gds"
 
+# Release 1.3 changes release 1.2's routed top in metal only: no cell is
+# added, removed, resized or moved, and the ports, pin shapes and outline
+# stay.
+[frozen]
+start  = "build/base/build/gemv_engine/final.def"
+keep   = ["placement", "base_layers", "pins", "outline", "ports"]
+reason = "a functional fix with spare cells, wired in metal on release 1.2's top"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -167,3 +175,21 @@ hold   = { "g_chain*.u_lockup_top.u_latch/D" = 0 }
 stage  = "layout"
 reason = "the top segment is stitched ahead of each first lockup latch, which then takes the segment's last flop instead of scan_in; the latch feeds only a partition scan input, unread while scan_en is 0"
 
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The logic of release 1.3's metal fix, each undone or broken in the RTL:
+# the bench's STATUS and fabric-reset cases must fail on each.
+[[fault]]
+patch = "tests/faults/request_no_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_swapped.patch"
+fails = "bench"

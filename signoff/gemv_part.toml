@@ -15,6 +15,13 @@ synth = "build/syn/gemv_part/synth.v"
 def   = "build/gemv_part/final.def"
 gds   = "build/gemv_part/final.gds"
 
+# The partition of release 1.3 is release 1.2's, rebuilt from the same
+# sources and unchanged.
+[frozen]
+start  = "build/base/build/gemv_part/final.def"
+keep   = ["netlist", "placement", "base_layers", "pins", "outline"]
+reason = "the metal-only fix of release 1.3 is on the top alone"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
