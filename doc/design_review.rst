@@ -8,8 +8,11 @@ GEMV Engine Design Review
 The plan was reviewed before design work began, from the requirements and the
 plan alone. Each finding is a concrete case worked through the plan, with a
 recomputed budget where one applies. A second review of the plan added six
-more cases (C1 to C6). Every finding has a fix, and the design in *GEMV Engine
-Specification* includes them all.
+more cases (C1 to C6). A reading of the RTL against *GEMV Engine Interface*
+after release 1.2 found four more (F1 to F4). The testbench was extended to
+show F1 and F2 failing on release 1.2, and release 1.3 fixes both in metal.
+F3 and F4 are open and have no test yet. Every other finding has a fix, and
+the design in *GEMV Engine Specification* includes them all.
 
 2 Findings
 ==========
@@ -168,6 +171,47 @@ The table lists each finding, its fix and the run or check that covers it.
        signal drives the port gating and the logic, so the ports change only at
        clock edges.
      - core_reset, and the structure of the reset synchronizer
+   * - F1
+     - After reset, with the engine idle, a ``STATUS`` read in the transfer
+       right after a ``COMMIT`` that got OKAY reached the core before the
+       commit left the FIFO. It read idle 1 and the old ``next_half``
+       (0x01 or 0x81) at every phase tried, so a driver that polls idle for
+       the end of its work stopped early.
+     - high
+     - A handshake request rises only when the FIFO is empty, no push is
+       completing and every commit is seen in use, the condition that the
+       BIST start already checked. Release 1.3, in metal.
+     - index_busy (twelve phases)
+   * - F2
+     - After a fabric reset that met two commits, the driver could not tell
+       which the core had taken. ``HALF_STATE`` and ``STATUS`` showed both
+       halves free once their strips ended, so repeating the commits ran two
+       strips twice and took later strips' tiles, and not repeating them
+       could lose a strip.
+     - high
+     - ``STATUS[9:8]`` counts the commits that left the FIFO since core
+       reset, modulo 4, and *GEMV Engine Interface*, section 10, gives the
+       driver's steps with it. Release 1.3, in metal.
+     - fabric_reset (sixteen reset times after two answered commits, and
+       reset times that cut the second commit)
+   * - F3
+     - One extra tile on a weight lane in a strip, or a mask that disagrees
+       with the tiles sent, shifts every later strip of that partition.
+       ``res_tlast`` and ``W0_STRIPS`` stay right, and nothing flags it.
+     - medium
+     - Open. A check needs a tile count per strip and lane against the
+       descriptors' live bits, about 100 flops, so it waits for a revision on
+       all layers.
+     - none yet
+   * - F4
+     - A vector shorter than ceil(L/16) beats, which *GEMV Engine
+       Interface*, section 4, leaves undefined, gives results from stale
+       buffer contents, and nothing flags it.
+     - low
+     - Open. A check needs the beat count kept for each buffer and compared
+       at the walkers' reads, about 19 flops and 60 gates, so it waits for a
+       revision on all layers.
+     - none yet
 
 
 3 Covering Runs
@@ -187,10 +231,11 @@ short_vector      a vector of 1,000 elements and several strips per vector
 stalls            result back-pressure and descriptor delay
 core_reset        core reset in mid-strip on each port and during an index write,
                   and an access in the first cycle after it
-fabric_reset      fabric reset with the acknowledge high and in mid-strip, and the
-                  first access after it
-index_busy        index writes and a commit to a busy half, and a commit right
-                  behind its words
+fabric_reset      fabric reset with the acknowledge high and in mid-strip, the
+                  first access after it, and recovery by ``STATUS.commit_count``
+                  from a reset that meets two commits
+index_busy        index writes and a commit to a busy half, a commit right
+                  behind its words, and ``STATUS`` read right after a commit
 bist              BIST started in mid-strip and when idle
 prefetch          rings filled before x and the index arrive
 ================  ==================================================================

@@ -327,33 +327,42 @@ dont_touch, so no repair has resized, moved or removed one.
 ``make check-spares`` reports them by kind and region, with the largest
 distance from a register to a cluster.
 
-A metal-only fix uses them as follows:
+Release 1.3 made the first metal-only fix, on the top, with 16 spares of
+release 1.2's top (specification, section 7.1, gives the fix). It was made
+as follows, and a later fix takes the same steps:
 
+* Release 1.2 is rebuilt from its commit at its thread count (``make
+  base``, ``flow/base_build.sh``). The rebuild is release 1.2's layout byte
+  for byte: the routed DEF, netlist and parasitics of both levels have the
+  checksums of the release run.
+* The fix is a flow stage on the rebuilt routed top (``make metal-top``,
+  ``flow/eco_metal.tcl``). It names the logic that it joins by instance and
+  pin, and checks each cell's master, so that it stops on any other netlist.
+  For each gate of the fix it takes the free spare of the kind nearest to
+  the logic that the gate serves, and a flop only from a cluster on the
+  clock of the registers that it joins. It cuts the spare's inputs from the
+  tie net and joins them to the logic, joins the output to its loads, and
+  cuts each net that the fix replaces from those loads. The wires of every
+  net whose pins changed are destroyed, and an incremental global route and
+  a detailed route join them again. No placement or repair runs, and no
+  cell is added, moved, resized or removed. The stage lists each spare with
+  its kind, place and distance to the logic, and each pin that changed net
+  (``8_metal.changes.rpt``), and the slack at the registers that the fix
+  feeds before and after it, in every mode and corner
+  (``8_metal.paths.rpt``).
+* The finish stage then writes the database, the netlist and the
+  parasitics, and the GDS and views follow as after any build.
 * The base layers stay: diffusion, poly, the contacts to them, and M1, where
-  the cells' pins and rails are drawn. Every cell, spare or not, keeps its
-  place and its master.
-* The fix changes the vias V1 and up and the signal routing on M2 to M7 at the
-  top (M2 to M6 in the partition): a spare input is cut from its tie net and
-  joined to the logic it now reads, a spare output is joined to its loads,
-  and a net that the fix replaces is cut. A flop that the fix needs already has
-  its clock; only D and QN are wired. M8 and M9 (the top's supply straps) are
-  not touched.
-* The flow stage is an ECO on the routed database (``final.odb`` of the level),
-  in the manner of the flow's ECO stage (``flow/eco.tcl``): read the routed
-  database, start an incremental global route, reconnect the spare pins
-  named by the fix with the database's own connect and disconnect, destroy
-  the wires of every net whose pins changed, end the incremental global
-  route, and run detailed routing. Placement does not run, and no repair
-  that may insert or resize a cell runs. The GDS, the netlist, the
-  parasitics and the views are then written as after the flow's last stage,
-  and the sign-off command runs again. Its ``frozen`` check, with
-  ``keep = ["placement", "base_layers"]`` against the released database,
-  shows that the change is metal-only.
-* A fix wider than one cluster takes cells from the next; the clusters stand
-  at most 30 um (partition) and 50 um (top) from any register, so the new
-  wires stay local. A fix inside a partition changes the partition and every
-  copy of it at once, since the top places four copies of one layout.
+  the cells' pins and rails are drawn. Every cell keeps its place and its
+  master. The vias and the signal wires of M2 to M7 change where the router
+  needs them. M8 and M9 (the top's supply straps) are not touched.
+* The sign-off command's ``frozen`` check compares the top with release
+  1.2's routed top, keeping placement, base layers, pins, outline and ports.
+  Its ``equiv`` check compares the changed top with the netlist synthesized
+  from the new RTL, and ``rtl`` with the RTL itself.
+* A fix inside a partition changes the partition and every copy of it at
+  once, since the top places four copies of one layout. Release 1.3 leaves
+  the partition as it is (``make check-unchanged``).
 
-No metal-only change has been made on this layout: the steps above are the
-plan for one, and neither they nor the ``frozen`` check on such a change have
-been run.
+The spare flops that a fix uses hold state outside the scan chains, so each
+is a loss of test coverage: release 1.3 uses two.

@@ -505,7 +505,9 @@ fabric alone  Resets the slave and empties the index FIFO, so an uncommitted ind
               lost. A commit that leaves the FIFO in the 3 core cycles before the core
               sees the reset takes effect, and one still queued after that is lost.
               Strips already committed run to their end on the core side. The core
-              drops its acknowledge.
+              drops its acknowledge. The commit count of ``STATUS`` is kept, so the
+              driver can tell the commits that were taken from those that were
+              lost.
 ============  ==========================================================================
 
 What the sender and receiver of a cut strip must do is given in *GEMV Engine
@@ -537,8 +539,12 @@ capture     1              0            test_clk0 to test_clk3
 ==========  =============  ===========  ==============================================
 
 The design has full scan and clock gating. Synchronizer first stages and reset
-synchronizers are not on chains. There are 16 balanced chains, and within a
-level their lengths differ by at most one flop. Chain i runs from
+synchronizers are not on chains, and neither are the spare flops (section
+7.1). The two spare flops that release 1.3's metal fix uses as the commit
+count of ``STATUS`` hold state outside the chains, so their inputs and
+outputs are not tested by scan: a loss of test coverage of two flops
+against the 6,813 scan flops of the top. There are 16 balanced chains, and
+within a level their lengths differ by at most one flop. Chain i runs from
 ``scan_in[i]`` through the following segments to ``scan_out[i]``:
 
 #. top segment i (phase 0), stitched by the flow,
@@ -698,6 +704,30 @@ flattened         117         1,638     1.3%
 ===========  ===  ==========  ========  =====  ==================================
 
 Bins are in um; the flattened row counts four partitions and the top.
+
+Release 1.3 fixes two faults of release 1.2 in the top's metal alone, with
+19 of the top's spares. A handshake request now waits until the index FIFO
+is empty and every commit is seen in use (3 cells in the fabric domain), and
+the commit count in ``STATUS[9:8]`` takes two flops and 14 gates in the core
+domain, two of them buffers that repeat the commit pulse over about 170 um.
+The table lists the spares used (run 19, ``8_metal.changes.rpt`` and ``make
+check-spares``). Each gate takes the free spare of its kind nearest to the
+logic that it serves, and the flops come from a cluster on the core clock.
+
+=======================  ========  =========================================
+Spares                   Cluster   Function
+=======================  ========  =========================================
+NOR2, NOR2, INV          c05, c11  FIFO idle: NOR of the three terms of the
+                                   busy state that the BIST start check forms
+DFF x2                   c17       commit count, bits 0 and 1
+XOR2, NOR2 x2            c17       next count, bit 0, and both reset terms
+XOR2, NAND2, INV x2      c22       next count, bit 1, and the count's inverse
+BUF, BUF                 c10, c11  the commit pulse, repeated
+AOI21, INV               c17       ``STATUS[8]``, ahead of the capture mux
+INV, NAND2 x2            c17       ``STATUS[9]``, ahead of the capture mux
+=======================  ========  =========================================
+
+The top thus keeps 443 free spares, and the partition all 294.
 
 
 8 Power
