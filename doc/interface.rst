@@ -357,8 +357,8 @@ The engine is idle when all of the following hold in the same core cycle:
 * no transfer is accepted on ``w0_``, ``w1_`` or ``vec_`` in that cycle.
 
 A BIST start is decided in one core cycle against this condition. A handshake
-read of ``STATUS`` starts only once the FIFO is empty and no commit is pending
-(section 8.1), so an ``idle`` of 1 read after the driver's last commit got OKAY
+read of ``STATUS`` starts only once the FIFO is empty and the half of every
+commit that got OKAY is seen in use (section 8.1), so an ``idle`` of 1 read after the driver's last commit got OKAY
 means that the commit's strip has ended and its results have left.
 
 8.4 Error responses
@@ -428,8 +428,9 @@ Fabric reset with entries in the FIFO       Entries that leave before the core s
                                             cycles) take effect, and the rest are lost. The driver reads
                                             ``STATUS.commit_count`` to find which commits were taken
                                             (section 10).
-Handshake read behind posted writes         The read waits until the FIFO is empty and no commit is pending,
-                                            then reads the core's state with those writes taken.
+Handshake read behind posted writes         The read waits until the FIFO is empty and the half of every commit
+                                            that got OKAY is seen in use, then reads the core's state with
+                                            those writes taken.
 Fabric reset with the acknowledge high      The core drops the acknowledge, and the first request after the
                                             reset waits until it is seen low.
 ==========================================  ================================================================
@@ -490,7 +491,11 @@ follows.
 
 #. Keep a count of the commits sent since core reset, modulo 4: each
    ``COMMIT`` that got OKAY, and a ``COMMIT`` whose transfer the fabric reset
-   cut before its response, which may or may not have been taken.
+   cut, which may or may not have been taken. A ``COMMIT`` is cut when its
+   address phase was accepted and ``fabric_rst_n`` fell before the driver
+   saw its response, including one that the slave answers at the first
+   fabric edge after the fall. Whether a cut commit is taken depends on the
+   phases of both clocks and is not given here.
 #. After the fabric reset, wait until the slave serves accesses again and read
    ``STATUS``. The number of lost commits is the driver's count minus
    ``commit_count``, modulo 4: 0, 1 or 2, since at most two commits, one per
