@@ -399,6 +399,9 @@ check-handoff-sdc:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
 
-signoff: gds abstract views
+# The top's layout is release 1.2's with a metal fix, so its synthesis
+# from the current RTL is made for sign-off's equivalence and gate-level
+# checks alone.
+signoff: synth-top gds abstract views
 	env THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
 	  bash flow/signoff_all.sh
