@@ -362,7 +362,10 @@ as follows, and a later fix takes the same steps:
   from the new RTL, and ``rtl`` with the RTL itself.
 * A fix inside a partition changes the partition and every copy of it at
   once, since the top places four copies of one layout. Release 1.3 leaves
-  the partition as it is (``make check-unchanged``).
+  the partition as it is: its netlist is compared with release 1.2's by
+  the ``frozen`` check, and its routed DEF, netlist and LEF byte for byte by
+  ``make check-unchanged``, since the ``frozen`` check refuses a start that
+  equals the final layout.
 
 The spare flops that a fix uses hold state outside the scan chains, so each
 is a loss of test coverage: release 1.3 uses two.
