@@ -643,7 +643,8 @@ against the core area.
   edge of partitions 1 and 3.
 
 The table gives the measured size of each level after routing (run 18,
-release 1.2, from ``tests/size/instance_count.py`` on the routed layouts).
+release 1.2, from ``tests/size/instance_count.py`` on the routed layouts;
+release 1.3, run 19, counts the same, since its fix adds no cell).
 Cells are standard cells without taps and fill; hold buffers and spares are
 among them. The flattened row counts the top with its four partitions. The
 estimate of about 115,000 instances (four partitions of 25,000 cells and a

@@ -15,10 +15,10 @@ gemv_engine,hold_slack_ns,0.006825
 gemv_engine,max_delays_ns,11.111
 gemv_engine,period_ns,1.111
 gemv_engine,power_mw,122.482
-gemv_engine,setup_slack_ns,0.019485
-gemv_engine,synth_cells,17009
-gemv_engine,timed_endpoints,47413
-gemv_engine,wire_length_um,456673
+gemv_engine,setup_slack_ns,0.019483
+gemv_engine,synth_cells,17014
+gemv_engine,timed_endpoints,47419
+gemv_engine,wire_length_um,457435
 gemv_part,bench_prefetch_tile_interval,8.092
 gemv_part,bench_sparse_tile_interval,8.777
 gemv_part,bench_tile_interval,8.054
