@@ -51,7 +51,7 @@ TOP_SYNTH    := $(if $(filter command line,$(origin TOP_NETLIST)),,synth-top)
 
 .NOTPARALLEL:
 
-.PHONY: all ci base eco eco-part eco-top metal-top prove-synth-part prove-placed-part synth synth-part synth-top floorplan floorplan-part floorplan-top \
+.PHONY: all ci eco eco-part eco-top prove-synth-part prove-placed-part synth synth-part synth-top floorplan floorplan-part floorplan-top \
         place place-part place-top gplace-part gplace-top abstract \
         cts cts-part cts-top groute groute-part groute-top route route-part route-top \
         finish finish-part finish-top gds gds-part gds-top \
@@ -212,36 +212,10 @@ eco-top: route-top
 	  "$(TOP_DIR)/7_route.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/eco.tcl" \
 	  "$(TOP_DIR)/7_eco.odb" $(top_env) CORNER=both $(PNR_RUN) flow/eco.tcl
 
-# ----------------------------------------------------------------------------
-# Metal-only revision of the top
-# ----------------------------------------------------------------------------
-# Release 1.3 keeps release 1.2's top below the first via and changes its
-# metal: release 1.2 is rebuilt from its commit at its thread count, and the
-# fix joins spare cells on its routed top. The stages above rebuild the top
-# from the RTL, for a revision on all layers.
-BASE_COMMIT  := 7ec15178b65ebbd767d37fbdd44721a6e81da1f5
-BASE_THREADS := 4
-BASE_DIR     := $(BUILD)/base
-BASE_TOP     := $(BASE_DIR)/build/$(TOP)
-BASE_PART    := $(BASE_DIR)/build/$(PART)
-BASE_KEPT    := 1_floorplan.def 4_place.def scan_chains.txt scan_chains_bench.txt
-
-base:
-	flow/base_build.sh $(BASE_COMMIT) $(BASE_DIR) $(BASE_THREADS) finish-top
-
-metal-top: base abstract
-	$(STAGE) $(TOP_DIR)/.8_metal.stamp $(TOP_DIR)/8_metal.log \
-	  "$(BASE_TOP)/final.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/eco_metal.tcl" \
-	  "$(TOP_DIR)/8_metal.odb $(TOP_DIR)/8_metal.def" \
-	  $(top_env) BASE_DB=$(BASE_TOP)/final.odb CORNER=both $(PNR_RUN) flow/eco_metal.tcl
-	$(STAGE) $(TOP_DIR)/.base_kept.stamp $(TOP_DIR)/base_kept.log \
-	  "$(addprefix $(BASE_TOP)/,$(BASE_KEPT))" "$(addprefix $(TOP_DIR)/,$(BASE_KEPT))" \
-	  cp $(addprefix $(BASE_TOP)/,$(BASE_KEPT)) $(TOP_DIR)/
-
-finish-top: metal-top
+finish-top: eco-top
 	$(STAGE) $(TOP_DIR)/.final.stamp $(TOP_DIR)/final.log \
-	  "$(TOP_DIR)/8_metal.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/finish.tcl" \
-	  "$(TOP_DIR)/final.odb $(TOP_DIR)/final.def" $(top_env) FINISH_FROM=8_metal CORNER=both $(PNR_RUN) flow/finish.tcl
+	  "$(TOP_DIR)/7_eco.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/finish.tcl" \
+	  "$(TOP_DIR)/final.odb $(TOP_DIR)/final.def" $(top_env) CORNER=both $(PNR_RUN) flow/finish.tcl
 
 # Each partition instance takes the routed partition's own GDS.
 gds-top: finish-top gds-part
@@ -316,7 +290,7 @@ VIEWS        := $(BUILD)/views
 MODES        := func shift capture
 SDC_HELPER   := /opt/signoff/sdc.tcl
 
-.PHONY: views abstract-top handoff-sdc check-handoff-sdc check-spares check-unchanged signoff insertion
+.PHONY: views abstract-top handoff-sdc check-handoff-sdc check-spares signoff insertion
 
 abstract-top: finish-top
 	$(STAGE) $(TOP_DIR)/.abstract.stamp $(TOP_DIR)/abstract.log \
@@ -352,7 +326,7 @@ VIEW_FILES   := $(PART).lef:$(PART_DIR)/$(PART).lef:abstract \
                 $(TOP).lef:$(TOP_DIR)/$(TOP).lef:abstract-top \
                 $(TOP).v:$(TOP_DIR)/final.v:finish-top \
                 $(TOP).spef:$(TOP_DIR)/final.spef:finish-top \
-                $(TOP)_scan_chains.txt:$(TOP_DIR)/scan_chains.txt:metal-top \
+                $(TOP)_scan_chains.txt:$(TOP_DIR)/scan_chains.txt:cts-top \
                 $(foreach level,$(PART) $(TOP),$(foreach mode,$(MODES), \
                   $(level)_$(mode).sdc:$(BUILD)/$(level)/$(level)_$(mode).sdc:handoff-sdc))
 VIEW_ROW     := printf '%-28s  %-42s  %s\n'
@@ -381,10 +355,6 @@ insertion:
 check-spares:
 	bash tests/spares/run_spares.sh
 
-# The partition against release 1.2's, rebuilt from its commit
-check-unchanged: finish-part base
-	bash tests/unchanged/run_unchanged.sh
-
 # Each written SDC against the committed one, on the routed database
 check-handoff-sdc:
 	env TIMER="$(PNR_RUN)" SDC_DIR=$(VIEWS) bash tests/handoff_sdc/run_handoff_sdc.sh
@@ -399,9 +369,6 @@ check-handoff-sdc:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
 
-# The top's layout is release 1.2's with a metal fix, so its synthesis
-# from the current RTL is made for sign-off's equivalence and gate-level
-# checks alone.
-signoff: synth-top gds abstract views
+signoff: gds abstract views
 	env THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
 	  bash flow/signoff_all.sh

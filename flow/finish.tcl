@@ -4,9 +4,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]
 
-# The last stage is the timing ECO, or a metal-only fix after it
-set start [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "7_eco"}]
-read_db $results/$start.odb
+read_db $results/7_eco.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] place_settings.tcl]
 set_propagated_clock [all_clocks]

@@ -48,7 +48,6 @@ step four_state bash tests/four_state/run_four_state.sh
 step check_floorplan make --no-print-directory check-floorplan THREADS="$threads"
 step instance_count python3 tests/size/instance_count.py build/gemv_part/final.def build/gemv_engine/final.def
 step spares bash tests/spares/run_spares.sh
-step part_unchanged bash tests/unchanged/run_unchanged.sh
 
 wait "$part_shift"
 step gemv_engine_shift signoff run signoff/gemv_engine.toml -D load=shift --only power,ir \
@@ -62,7 +61,7 @@ step flat_timing env PART_SIGNOFF="$out/gemv_part" TOP_SIGNOFF="$out/gemv_engine
 # One line for each level and check
 failed=0
 for name in gemv_part gemv_engine gemv_part_shift gemv_engine_shift scan_shift scan_checks cross_skew \
-            slvt_share latency four_state check_floorplan instance_count spares part_unchanged flat_timing; do
+            slvt_share latency four_state check_floorplan instance_count spares flat_timing; do
   if [ ! -f "$logs/$name.status" ]; then
     printf '%-20s %s\n' "$name" "NOT RUN"
     failed=1

@@ -23,14 +23,6 @@ synth = "build/syn/gemv_engine/synth.v"
 def   = "build/gemv_engine/final.def"
 gds   = "build/gemv_engine/final.gds"
 
-# Release 1.3 changes release 1.2's routed top in metal only: no cell is
-# added, removed, resized or moved, and the ports, pin shapes and outline
-# stay.
-[frozen]
-start  = "build/base/build/gemv_engine/final.def"
-keep   = ["placement", "base_layers", "pins", "outline", "ports"]
-reason = "a functional fix with spare cells, wired in metal on release 1.2's top"
-
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

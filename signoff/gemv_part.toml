@@ -15,16 +15,6 @@ synth = "build/syn/gemv_part/synth.v"
 def   = "build/gemv_part/final.def"
 gds   = "build/gemv_part/final.gds"
 
-# The partition of release 1.3 is release 1.2's, rebuilt from the same
-# sources and unchanged. The check is given release 1.2's netlist: with
-# its routed DEF, which equals this one byte for byte, the check stops
-# ("frozen.start is the final layout itself"), so places, base layers, pins
-# and outline are compared by make check-unchanged instead.
-[frozen]
-start  = "build/base/build/gemv_part/final.v"
-keep   = ["netlist", "ports", "logic", "clock_tree"]
-reason = "the metal-only fix of release 1.3 is on the top alone"
-
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

@@ -4,8 +4,7 @@
 # ============================================================================
 # Sign-off's source checks and early checks at both levels, both levels
 # through placement with the floorplan and scan check, the proof of the
-# placed partition against its RTL, the metal-only fix of the top with its
-# frozen and equivalence checks, and the project's own checks. The steps
+# placed partition against its RTL, and the project's own checks. The steps
 # that share no inputs run side by side. Ends with a line 'N passed, M failed'.
 set -uo pipefail
 
@@ -89,17 +88,6 @@ run four_state       bash tests/four_state/run_four_state.sh
 # ----------------------------------------------------------------------------
 wait "$early_part_job"
 wait "$early_engine_job"
-
-# ----------------------------------------------------------------------------
-# Metal-only fix
-# ----------------------------------------------------------------------------
-# Release 1.2 rebuilt from its commit, the fix on its routed top, and the
-# sign-off checks that the fix is metal-only and equal to the RTL. It
-# replaces the top's placed floorplan with release 1.2's, so it runs once
-# the checks on this checkout's own placement are done.
-run metal            make finish-top THREADS="$threads"
-run metal_checks     signoff run signoff/gemv_engine.toml --only frozen,equiv \
-                       --out build/signoff/landing_metal -j "$early_jobs"
 
 wait "$part_job"
 wait "$engine_job"
