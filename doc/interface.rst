@@ -155,6 +155,11 @@ lanes of the port hold at least one credit after the updates of the current
 cycle. An accepted beat is therefore never stalled inside the engine. An empty
 lane spends no credit, but ``tready`` still needs a credit on both lanes.
 
+``tready`` is also 0 while the tile count check holds two strips of either
+lane of the port that the lane's walker has not finished (section 11.1). It
+rises again in the cycle after the walker finishes the older one. A port that
+keeps at most one strip ahead of the walkers never sees this.
+
 The two ports are independent. Because one port can run up to 64 tiles per lane
 ahead of the other, a sender must not hold one port's beats until the other
 port has accepted its own, or the engine can stall with a full ring on one port
@@ -173,7 +178,7 @@ it (section 5.2).
 
 A vector must have at least ceil(L/16) beats for each strip that uses it.
 Columns beyond the vector read whatever the buffer holds, and their results are
-not defined.
+not defined. The vector length check flags such a strip (section 11.2).
 
 5 Block Index
 =============
@@ -306,6 +311,7 @@ Offset       Name              Access  Path       Content
 0x018        ``W0_STRIPS``     RO      handshake  [15:0] ``w0_tlast`` beats since core reset,
                                                   modulo 2^16
 0x01C        ``W1_STRIPS``     RO      handshake  [15:0] ``w1_tlast`` beats, as ``W0_STRIPS``
+0x020        ``CHECK``         RW      handshake  stream check flags, see below
 0x400-0x5FC  ``INDEX0``        WO      FIFO       word (offset - 0x400) / 4 of half 0
 0x600-0x7FC  ``INDEX1``        WO      FIFO       word (offset - 0x600) / 4 of half 1
 ===========  ================  ======  =========  ================================================
@@ -343,6 +349,22 @@ Bits     Field      Meaning
 
 A write to ``BIST_CTRL`` with bit 0 clear has no effect. A run takes about
 2,560 core cycles.
+
+``CHECK`` holds the flags of the stream checks (section 11). Both fields are
+cleared by core reset. A fabric reset and a BIST run leave them as they are.
+
+=======  ============  ==================================================================
+Bits     Field         Meaning
+=======  ============  ==================================================================
+[3:0]    tile_count    bit p set when partition p's lane and its walker disagree on the
+                       tiles of a strip (section 11.1), cleared by core reset only
+[5:4]    vector_short  bit 4+n set when a strip started on vector buffer n needs more
+                       beats than the buffer received (section 11.2), cleared by writing
+                       1 to the bit
+=======  ============  ==================================================================
+
+A write to ``CHECK`` clears the ``vector_short`` bits written as 1 and ignores
+every other bit.
 
 8.3 Idle
 --------
@@ -415,7 +437,15 @@ Reader and writer on one bank pair          The read wins and the beat waits in 
                                             while the reader streams. A full buffer makes the write win.
                                             Nothing is seen at the ports.
 Vector longer than 256 beats                The extra beats are accepted and dropped.
-Vector shorter than ceil(L/16) beats        Results are not defined.
+Vector shorter than ceil(L/16) beats        Results are not defined, and ``CHECK.vector_short`` of the buffer
+                                            is set when the walkers start the strip (section 11.2).
+Lane tiles that disagree with the index     ``CHECK.tile_count`` of the partition is set (section 11.1).
+Port two strips ahead of a walker           ``tready`` of the port is 0 until the walker finishes the older
+                                            strip (section 11.1).
+Walker two strips ahead of its port         The walker starts no strip until the port ends the older one with
+                                            ``tlast`` (section 11.1).
+Flag set and ``CHECK`` write in one cycle   The flag stays set. The write clears only bits that were set
+                                            before its cycle.
 Result set still full at a strip end        The partition stops reading tiles, its ring fills, and
                                             ``tready`` of its port drops.
 Two handshake accesses in a row             The second waits until the acknowledge of the first has been
@@ -508,3 +538,111 @@ follows.
 A commit that got OKAY reaches the core within 3 core cycles, before the core
 sees the reset, so in practice only a cut commit is lost. The steps also
 cover an answered commit that a late synchronizer sample loses.
+
+11 Stream Checks
+================
+
+Two checks compare the streams with the index and the commits, and set flags
+in ``CHECK`` (section 8.2). Neither changes the results or the order of the
+strips. A flagged strip still returns its 128 result beats with ``res_tlast``.
+
+11.1 Tile count
+---------------
+
+For each partition p and each strip, the tile count check compares the tiles
+that lane p mod 2 of port p div 2 carried with the live mask bits that walker
+p sent for the strip (section 6). The lane's tiles in a strip are its present
+beats between two ``tlast`` beats of the port, divided by 8. The port's k-th
+strip since core reset is paired with the walker's k-th strip, in the half
+order of section 5.2. ``CHECK.tile_count[p]`` is set in the following cases.
+
+* The two counts of a strip differ once both sides have finished it.
+* The walker has sent more live bits in a strip than the lane carried in the
+  same strip, which the port has finished. The flag is set with the
+  descriptor that passes the lane's count, so that a missing tile cannot stop
+  the partition without a flag.
+* The lane has carried more tiles in a strip than the walker sent live bits
+  for it, after the walker has finished it. The flag is set with the beat
+  that passes the walker's count.
+* The lane's present beats in a strip are not a multiple of 8.
+
+Counts saturate at 2,047 tiles, twice the largest legal count, so every
+difference in count is seen. The check cannot see a mask that disagrees with
+the tiles only in which of its bits are live, because the stream carries no
+tile position.
+
+For each partition the check holds at most two strips that one side has
+finished and the other has not. When the port has finished two such strips,
+its ``tready`` is 0 until walker p finishes the older one. When walker p has
+finished two strips that the port has not yet ended, the walker starts no
+further strip until the port ends the older one. Neither wait can last, since
+the side that is behind needs nothing from the side that is ahead.
+
+Once ``tile_count[p]`` is set, the check no longer pairs partition p's strips
+and no longer holds the port or the walker for them, until core reset. The
+partition takes its tiles in ring order, so one extra or missing tile shifts
+every later strip of that partition. Its rows of the flagged strip and of
+every later strip (result beats 32p to 32p+31) are not valid. The rows of the
+other partitions are not affected.
+
+11.2 Vector length
+------------------
+
+The vector length check keeps the number of beats written into each vector
+buffer, at most 256, from the buffer's last beat. When walker p starts a strip,
+it compares ceil(L/16), with L from the strip's commit, with the count of its
+buffer, and sets ``CHECK.vector_short[n]`` for buffer n when ceil(L/16) is
+larger. The check judges L, whether or not a live column lies beyond the
+vector. The results of the flagged strip are not defined. Later strips are not
+affected.
+
+11.3 Outcomes
+-------------
+
+The table gives the outcome of the checks wherever they meet other events.
+
+==========================================  ================================================================
+Case                                        Outcome
+==========================================  ================================================================
+Error in the last strip of a vector         As in any strip. The walkers still move to the other buffer after
+                                            it.
+Error in an empty strip                     A strip without a live tile for partition p counts 0. A present
+                                            beat on p's lane in that strip sets ``tile_count[p]``.
+Errors on both lanes or both ports at once  Each partition's bit is set. Several bits can be set in one cycle.
+Both checks in one strip                    Both fields are set.
+Port several strips ahead of its walker     The port's ``tready`` is 0 once it has finished two strips that
+                                            the walker has not (section 11.1). The other port is not held.
+BIST                                        BIST starts only while the engine is idle. The check keeps its
+                                            counts through the run, so a strip that a port ended before the
+                                            run is paired with the first strip committed after it. The flags
+                                            stay as they are.
+Core reset alone, in mid-strip              ``CHECK`` and every count are cleared. The weight sender restarts
+                                            with the strip of the first new commit (section 10), which is the
+                                            first strip paired.
+Fabric reset alone, in mid-strip            No effect on the checks or on ``CHECK``. A lost commit is written
+                                            again in its place in the order of the strips (section 10), so
+                                            the pairs stay as they were.
+First access after a core reset             A ``CHECK`` read served after the fabric's copy of the reset ends
+                                            reads 0.
+First access after a fabric reset           A ``CHECK`` read at the fifth fabric edge reads the flags as they
+                                            were before the reset.
+==========================================  ================================================================
+
+11.4 Driver
+-----------
+
+A strip's tile count is decided once the strip's last result beat has left
+and both ``W0_STRIPS`` and ``W1_STRIPS`` count its ``tlast`` beat. Its vector
+length is decided before its first result beat. The driver reads ``CHECK``
+after each strip is decided, and acts on a flag as follows.
+
+#. ``tile_count[p]`` set: the first flagged strip is one of those decided
+   since the last read that showed the bit clear. Discard partition p's rows
+   of those strips and of every later one. Apply a core reset, load the vector
+   and index again, and commit again from the oldest of those strips. The
+   weight sender restarts with that strip (section 10).
+#. ``vector_short[n]`` set: a strip started on buffer n since the last read
+   that showed the bit clear had too short a vector. Discard the results of
+   the strips that used that vector, write 1 to the bit, and commit those
+   strips again with a vector of at least ceil(L/16) beats.
+
