@@ -178,7 +178,8 @@ it (section 5.2).
 
 A vector must have at least ceil(L/16) beats for each strip that uses it.
 Columns beyond the vector read whatever the buffer holds, and their results are
-not defined. The vector length check flags such a strip (section 11.2).
+not defined. The vector length check flags such a strip (section 11.2) and
+holds the buffer until the flag is cleared.
 
 5 Block Index
 =============
@@ -451,9 +452,10 @@ Result set still full at a strip end        The partition stops reading tiles, i
 Two handshake accesses in a row             The second waits until the acknowledge of the first has been
                                             seen low.
 Core reset during a pending access          ERROR (case 9).
-Fabric reset during a pending access        The access ends with the bus reset. A ``BIST_CTRL`` start that
-                                            reached the core may or may not take effect, and the order is
-                                            free. The driver reads ``BIST_STATUS`` after the reset.
+Fabric reset during a pending access        The access ends with the bus reset. A ``BIST_CTRL`` start or a
+                                            ``CHECK`` clear that reached the core may or may not take effect,
+                                            and the order is free. The driver reads ``BIST_STATUS`` or
+                                            ``CHECK`` after the reset.
 Fabric reset with entries in the FIFO       Entries that leave before the core sees the reset (within 3 core
                                             cycles) take effect, and the rest are lost. The driver reads
                                             ``STATUS.commit_count`` to find which commits were taken
@@ -544,7 +546,8 @@ cover an answered commit that a late synchronizer sample loses.
 
 Two checks compare the streams with the index and the commits, and set flags
 in ``CHECK`` (section 8.2). Neither changes the results or the order of the
-strips. A flagged strip still returns its 128 result beats with ``res_tlast``.
+strips. A flagged strip returns its 128 result beats with ``res_tlast``,
+unless a missing tile stops the engine (section 11.1).
 
 11.1 Tile count
 ---------------
@@ -575,15 +578,22 @@ For each partition the check holds at most two strips that one side has
 finished and the other has not. When the port has finished two such strips,
 its ``tready`` is 0 until walker p finishes the older one. When walker p has
 finished two strips that the port has not yet ended, the walker starts no
-further strip until the port ends the older one. Neither wait can last, since
-the side that is behind needs nothing from the side that is ahead.
+further strip until the port ends the older one. On legal streams neither
+wait can last, since the side that is behind needs nothing from the side that
+is ahead.
 
-Once ``tile_count[p]`` is set, the check no longer pairs partition p's strips
-and no longer holds the port or the walker for them, until core reset. The
-partition takes its tiles in ring order, so one extra or missing tile shifts
-every later strip of that partition. Its rows of the flagged strip and of
-every later strip (result beats 32p to 32p+31) are not valid. The rows of the
-other partitions are not affected.
+Once any ``tile_count`` bit is set, the check no longer pairs partition p's
+strips, and it no longer holds any port or walker, until core reset. A
+flagged stream cannot then hold a healthy lane behind it. The partition takes
+its tiles in ring order, so one extra or missing tile shifts every later strip
+of that partition. Its rows of the flagged strip and of every later strip
+(result beats 32p to 32p+31) are not valid.
+
+A missing or partial tile can stop the engine until core reset. The partition
+waits for a tile that does not come, and the result merge, which takes the
+partitions' beats in order, then stops the results of every partition. The
+flag is set before that stop, because the walker sends the descriptor that
+passes the lane's count before the partition runs out of tiles.
 
 11.2 Vector length
 ------------------
@@ -595,6 +605,11 @@ buffer, and sets ``CHECK.vector_short[n]`` for buffer n when ceil(L/16) is
 larger. The check judges L, whether or not a live column lies beyond the
 vector. The results of the flagged strip are not defined. Later strips are not
 affected.
+
+While ``vector_short[n]`` is set, the loader does not start to fill buffer n,
+and ``vec_tready`` is 0 when buffer n is the next to fill. Every strip that
+sets the bit therefore used the same vector, and a clear cannot hide a later
+short vector in the same buffer.
 
 11.3 Outcomes
 -------------
@@ -624,8 +639,11 @@ Fabric reset alone, in mid-strip            No effect on the checks or on ``CHEC
                                             the pairs stay as they were.
 First access after a core reset             A ``CHECK`` read served after the fabric's copy of the reset ends
                                             reads 0.
-First access after a fabric reset           A ``CHECK`` read at the fifth fabric edge reads the flags as they
-                                            were before the reset.
+First access after a fabric reset           A ``CHECK`` read at the fifth fabric edge reads the current flags.
+                                            A fabric reset neither sets nor clears them.
+``CHECK`` write cut by a fabric reset       The clear may or may not have taken effect. The driver reads
+                                            ``CHECK`` after the reset, and a set bit covers every strip since
+                                            the last read that showed it clear.
 ==========================================  ================================================================
 
 11.4 Driver
@@ -634,15 +652,18 @@ First access after a fabric reset           A ``CHECK`` read at the fifth fabric
 A strip's tile count is decided once the strip's last result beat has left
 and both ``W0_STRIPS`` and ``W1_STRIPS`` count its ``tlast`` beat. Its vector
 length is decided before its first result beat. The driver reads ``CHECK``
-after each strip is decided, and acts on a flag as follows.
+after each strip is decided, and also whenever a strip's results are overdue,
+since a missing tile can stop the results (section 11.1). A strip of 1,024
+tiles on one lane takes about 9.1 us, and its 128 result beats follow within
+about 0.3 us. The driver acts on a flag as follows.
 
 #. ``tile_count[p]`` set: the first flagged strip is one of those decided
    since the last read that showed the bit clear. Discard partition p's rows
    of those strips and of every later one. Apply a core reset, load the vector
    and index again, and commit again from the oldest of those strips. The
    weight sender restarts with that strip (section 10).
-#. ``vector_short[n]`` set: a strip started on buffer n since the last read
-   that showed the bit clear had too short a vector. Discard the results of
+#. ``vector_short[n]`` set: a strip that used the vector in buffer n had
+   too short a vector, and the loader holds buffer n. Discard the results of
    the strips that used that vector, write 1 to the bit, and commit those
    strips again with a vector of at least ceil(L/16) beats.
 
