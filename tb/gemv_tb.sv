@@ -58,6 +58,7 @@ module gemv_tb;
     logic [63:0] data;
     int          strip;
     int          beat;
+    logic [3:0]  unchecked;
   } result_beat_t;
 
   class index_job;
@@ -481,6 +482,7 @@ module gemv_tb;
   int           result_ready_percent;
   int           result_stall_cycles;
   int           strips_checked;
+  int           results_received;
   longint       last_result_cycle;
 
   initial begin
@@ -498,7 +500,10 @@ module gemv_tb;
           end else begin
             result_beat_t expected;
             expected = expected_queue.pop_front();
-            if (res_tdata !== expected.data) begin
+            results_received++;
+
+            // rows that a flagged stream error leaves undefined are not compared
+            if (!expected.unchecked[expected.beat / 32] && res_tdata !== expected.data) begin
               fail($sformatf("strip %0d beat %0d (rows %0d, %0d): got %h expected %h",
                              expected.strip, expected.beat, 2 * expected.beat,
                              2 * expected.beat + 1, res_tdata, expected.data));
@@ -998,47 +1003,54 @@ module gemv_tb;
     end
   endfunction
 
-  function automatic void queue_weights(gemv_strip strip);
-    logic [255:0] lane [2][$];
+  // Beats of one port from its two lanes, with the strip's tlast
+  function automatic void queue_port(int q, logic [255:0] lane[2][$]);
     weight_beat_t beat;
-    for (int q = 0; q < 2; q++) begin
-      int beats;
-      strip.lane_beats(2 * q, lane[0]);
-      strip.lane_beats(2 * q + 1, lane[1]);
-      beats = (lane[0].size() > lane[1].size()) ? lane[0].size() : lane[1].size();
-      if (beats == 0) begin
-        beats = 1;
-      end
-      for (int b = 0; b < beats; b++) begin
-        if ($urandom_range(99) < empty_beat_percent) begin
-          beat.data = noise512();
-          beat.keep = '0;
-          beat.last = 1'b0;
-          weight_queue[q].push_back(beat);
-        end
+    int           beats;
+    beats = (lane[0].size() > lane[1].size()) ? lane[0].size() : lane[1].size();
+    if (beats == 0) begin
+      beats = 1;
+    end
+    for (int b = 0; b < beats; b++) begin
+      if ($urandom_range(99) < empty_beat_percent) begin
         beat.data = noise512();
         beat.keep = '0;
-        for (int l = 0; l < 2; l++) begin
-          if (b < lane[l].size()) begin
-            beat.data[256*l +: 256] = lane[l][b];
-            beat.keep[32*l +: 32]   = keep_noise ? ($urandom | (32'd1 << $urandom_range(31))) : '1;
-          end
-        end
-        beat.last = (b == beats - 1);
+        beat.last = 1'b0;
         weight_queue[q].push_back(beat);
       end
+      beat.data = noise512();
+      beat.keep = '0;
+      for (int l = 0; l < 2; l++) begin
+        if (b < lane[l].size()) begin
+          beat.data[256*l +: 256] = lane[l][b];
+          beat.keep[32*l +: 32]   = keep_noise ? ($urandom | (32'd1 << $urandom_range(31))) : '1;
+        end
+      end
+      beat.last = (b == beats - 1);
+      weight_queue[q].push_back(beat);
+    end
+  endfunction
+
+  function automatic void queue_weights(gemv_strip strip);
+    logic [255:0] lane [2][$];
+    for (int q = 0; q < 2; q++) begin
+      strip.lane_beats(2 * q, lane[0]);
+      strip.lane_beats(2 * q + 1, lane[1]);
+      queue_port(q, lane);
     end
     tiles_sent += strip.all_live_tiles();
   endfunction
 
-  function automatic void queue_results(gemv_strip strip);
+  // Partitions named in unchecked return rows that are not compared
+  function automatic void queue_results(gemv_strip strip, logic [3:0] unchecked = '0);
     logic [63:0]  beats [$];
     result_beat_t expected;
     strip.result_beats(beats);
     foreach (beats[b]) begin
-      expected.data  = beats[b];
-      expected.strip = strip.id;
-      expected.beat  = b;
+      expected.data      = beats[b];
+      expected.strip     = strip.id;
+      expected.beat      = b;
+      expected.unchecked = unchecked;
       expected_queue.push_back(expected);
     end
     strips_expected++;
@@ -2515,26 +2527,15 @@ module gemv_tb;
   // ==========================================================================
   // Main
   // ==========================================================================
-  initial begin
-    longint watchdog_ns;
-
-    errors               = 0;
-    posted_waits         = 0;
-    protocol_armed       = 0;
-    core_reset_edges     = 0;
-    fabric_reset_edges   = 0;
-    core_reset_count     = 0;
+  // Defaults of the bench's own state, set again before each test of a list
+  task automatic set_test_defaults();
     commits_done         = 0;
     strips_expected      = 0;
     strips_checked       = 0;
+    results_received     = 0;
     tiles_sent           = 0;
     vectors_accepted     = 0;
     last_ready_cycle     = -1;
-    weight_noise         = '{0, 0};
-    vector_noise         = 0;
-    scan_shift           = 1'b0;
-    scan_data            = '0;
-    test_mode_seen       = 0;
     first_weight_cycle   = -1;
     first_commit_cycle   = -1;
     last_result_cycle    = -1;
@@ -2549,33 +2550,19 @@ module gemv_tb;
     empty_beat_percent   = 0;
     strip_count          = 0;
     next_half            = 0;
-    ahb_busy             = 0;
-    loader_busy          = 0;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
+  endtask
 
-    case (test_name)
-      "workload":     watchdog_ns = 60_000;
-      "prefetch":     watchdog_ns = 40_000;
-      "scan":         watchdog_ns = 70_000;
-      default:        watchdog_ns = 30_000;
+  function automatic longint watchdog_of(string name);
+    case (name)
+      "workload":     return 60_000;
+      "prefetch":     return 40_000;
+      "scan":         return 70_000;
+      default:        return 30_000;
     endcase
-    if ($test$plusargs("pattern=alternate")) begin
-      watchdog_ns = 130_000;
-    end
-    fork
-      begin
-        #(real'(watchdog_ns));
-        fail($sformatf("watchdog after %0d ns", watchdog_ns));
-        $finish;
-      end
-    join_none
+  endfunction
 
-    if (test_name != "scan") begin
-      start_engine();
-    end
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":     run_workload();
       "sparse":       run_sparse();
       "lanes":        run_lanes();
@@ -2596,16 +2583,80 @@ module gemv_tb;
         run_scan();
         check_test_mode_accesses();
       end
-      default:        fail($sformatf("unknown test %s", test_name));
+      default:        fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test takes one test or several separated by commas, each from a fresh
+  // start of both resets
+  string run_name;
+  string tests [$];
+
+  initial begin
+    longint watchdog_ns;
+    int     first;
+
+    errors             = 0;
+    posted_waits       = 0;
+    protocol_armed     = 0;
+    core_reset_edges   = 0;
+    fabric_reset_edges = 0;
+    core_reset_count   = 0;
+    weight_noise       = '{0, 0};
+    vector_noise       = 0;
+    scan_shift         = 1'b0;
+    scan_data          = '0;
+    test_mode_seen     = 0;
+    ahb_busy           = 0;
+    loader_busy        = 0;
+    set_test_defaults();
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
+    end
+    first = 0;
+    for (int i = 0; i <= run_name.len(); i++) begin
+      if (i == run_name.len() || run_name[i] == ",") begin
+        tests.push_back(run_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    test_name = tests[0];
+
+    watchdog_ns = 0;
+    foreach (tests[t]) begin
+      watchdog_ns += watchdog_of(tests[t]);
+    end
+    if ($test$plusargs("pattern=alternate")) begin
+      watchdog_ns = 130_000;
+    end
+    fork
+      begin
+        #(real'(watchdog_ns));
+        fail($sformatf("watchdog after %0d ns", watchdog_ns));
+        $finish;
+      end
+    join_none
+
+    foreach (tests[t]) begin
+      test_name = tests[t];
+      if (t > 0) begin
+        forget_core_state();
+        core_reset_count++;
+        set_test_defaults();
+      end
+      if (test_name != "scan") begin
+        start_engine();
+      end
+      run_test(test_name);
+    end
 
     wait_core_cycles(20);
-    $display("%s: %0d strips checked, %0d core cycles, %0d posted write waits", test_name, strips_checked,
+    $display("%s: %0d strips checked, %0d core cycles, %0d posted write waits", run_name, strips_checked,
              core_cycle, posted_waits);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL %s: %0d errors", run_name, errors);
     end
     $finish;
   end
