@@ -18,6 +18,7 @@ module gemv_tb;
   localparam logic [11:0] BIST_STATUS = 12'h014;
   localparam logic [11:0] W0_STRIPS   = 12'h018;
   localparam logic [11:0] W1_STRIPS   = 12'h01C;
+  localparam logic [11:0] CHECK       = 12'h020;
   localparam logic [11:0] INDEX_BASE  = 12'h400;
 
   // Reset edges, counted from the raw edge with the first clock edge after
@@ -1123,8 +1124,9 @@ module gemv_tb;
     end
   endtask
 
-  // Everything accepted has been computed and drained
-  task automatic expect_idle();
+  // Everything accepted has been computed and drained. No stream check flag
+  // rises on legal traffic, which a run that sends faults reads itself.
+  task automatic expect_idle(bit check_flags = 1);
     logic [31:0] status;
     int          polls;
     wait_loader();
@@ -1143,6 +1145,9 @@ module gemv_tb;
     expect_register(HALF_STATE, 32'h3, 32'h3);
     expect_register(W0_STRIPS, 32'(weight_strips[0]), 32'hFFFF);
     expect_register(W1_STRIPS, 32'(weight_strips[1]), 32'hFFFF);
+    if (check_flags) begin
+      expect_register(CHECK, 32'h0);
+    end
   endtask
 
   // Polls STATUS until the halves in use match, then checks the low byte
@@ -1621,6 +1626,7 @@ module gemv_tb;
     logic [31:0]   data [$];
     logic [31:0]   status;
     logic [31:0]   final_status;
+    logic [31:0]   final_flags;
     logic [31:0]   state;
     ahb_response_t response;
     int            answered;
@@ -1707,8 +1713,11 @@ module gemv_tb;
           read_register(STATUS, final_status);
           polls++;
         end while (!final_status[0] && polls < 20);
+        read_register(CHECK, final_flags);
         if (strips_checked < strips_expected) begin
           problem = $sformatf("%0d of %0d strips ended", 2 - (strips_expected - strips_checked), 2);
+        end else if (final_flags !== '0) begin
+          problem = $sformatf("CHECK %h at the end of legal strips", final_flags);
         end else if (final_status[7:0] !== {1'(next_half), 7'b000_0001}) begin
           problem = $sformatf("STATUS %h at the end, expected idle", final_status);
         end else if (final_status[9:8] !== 2'(commits_answered)) begin
@@ -1754,6 +1763,7 @@ module gemv_tb;
     logic [31:0]   data [$];
     logic [31:0]   status;
     logic [31:0]   final_status;
+    logic [31:0]   final_flags;
     logic [31:0]   state;
     ahb_response_t response;
     ahb_response_t cut_response;
@@ -1889,8 +1899,11 @@ module gemv_tb;
           read_register(STATUS, final_status);
           polls++;
         end while (!final_status[0] && polls < 20);
+        read_register(CHECK, final_flags);
         if (strips_checked < strips_expected) begin
           problem = $sformatf("%0d of %0d strips ended", 2 - (strips_expected - strips_checked), 2);
+        end else if (final_flags !== '0) begin
+          problem = $sformatf("CHECK %h at the end of legal strips", final_flags);
         end else if (final_status[7:0] !== {1'(next_half), 7'b000_0001}) begin
           problem = $sformatf("STATUS %h at the end, expected idle", final_status);
         end else if (final_status[9:8] !== 2'(sent)) begin
@@ -1945,7 +1958,7 @@ module gemv_tb;
     expect_error(0, BIST_CTRL);
     expect_error(0, INDEX_BASE + 12'h010);
     expect_error(0, 12'h600);
-    expect_error(0, 12'h020);
+    expect_error(0, 12'h024);
     expect_error(1, 12'h200, 32'h1);
     expect_error(0, STATUS, '0, 3'd1);
     expect_error(0, STATUS + 12'h2);
@@ -2648,6 +2661,9 @@ module gemv_tb;
         start_engine();
       end
       run_test(test_name);
+      if (test_name != "scan") begin
+        expect_register(CHECK, 32'h0);
+      end
     end
 
     wait_core_cycles(20);
