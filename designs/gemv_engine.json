@@ -65,11 +65,11 @@
       "+test=lanes",
       "+test=short_vector",
       "+test=stalls",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=index_busy",
-      "+test=bist",
+      "+test=core_reset,fabric_reset",
+      "+test=index_busy,bist",
       "+test=prefetch",
+      "+test=tile_count",
+      "+test=vector_length",
       "+test=scan +chains=build/gemv_engine/scan_chains_bench.txt",
       "+test=scan +pattern=alternate +chains=build/gemv_engine/scan_chains_bench.txt"
     ]

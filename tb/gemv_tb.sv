@@ -2273,6 +2273,818 @@ module gemv_tb;
     expect_idle();
   endtask
 
+  // ==========================================================================
+  // Stream checks
+  // ==========================================================================
+  typedef enum int {
+    FAULT_EXTRA_TILE,
+    FAULT_MISSING_TILE,
+    FAULT_MASK_COUNT,
+    FAULT_PARTIAL_TILE
+  } lane_fault_t;
+
+  localparam int CASE_STRIPS  = 3;
+  localparam int CASE_LENGTH  = 32;
+  localparam int STALL_CYCLES = 200;
+  localparam int HOLD_CYCLES  = 150;
+  localparam int WAIT_LIMIT   = 3000;
+
+  // Stands for a CHECK access answered ERROR. No read returns it, since
+  // bits 31:6 read as 0.
+  localparam logic [31:0] CHECK_ERROR = 32'hFFFF_FFC0;
+
+  int          next_buffer;
+  int          case_number;
+  string       wrong_cases;
+  logic [31:0] expected_flags;
+
+  function automatic string fault_name(lane_fault_t kind);
+    case (kind)
+      FAULT_EXTRA_TILE:   return "extra tile";
+      FAULT_MISSING_TILE: return "missing tile";
+      FAULT_MASK_COUNT:   return "mask count";
+      default:            return "partial tile";
+    endcase
+  endfunction
+
+  function automatic string lane_name(int part);
+    return $sformatf("lane %0d of w%0d (partition %0d)", part % 2, part / 2, part);
+  endfunction
+
+  function automatic string position_name(int position);
+    if (position == 0) begin
+      return "first strip";
+    end
+    if (position == CASE_STRIPS - 1) begin
+      return "last strip";
+    end
+    return "middle strip";
+  endfunction
+
+  // Collects a case's problems, each once
+  function automatic void note(inout string problem, input string text);
+    if (problem == "") begin
+      problem = text;
+    end else if (!has_text(problem, text)) begin
+      problem = {problem, "; ", text};
+    end
+  endfunction
+
+  function automatic bit has_text(string whole, string part);
+    for (int i = 0; i + part.len() <= whole.len(); i++) begin
+      if (whole.substr(i, i + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Prints a case's line and keeps the wrong ones for one failure at the end
+  function automatic void report_case(string kind, string name, string outcome, string problem);
+    string verdict;
+    verdict = "OK";
+    if (problem != "") begin
+      verdict     = {"WRONG: ", problem};
+      wrong_cases = {wrong_cases, $sformatf("\n  %s case %0d, %s: %s", kind, case_number, name, problem)};
+    end
+    $display("%s: case %0d, %s: %s; %s", kind, case_number, name, outcome, verdict);
+    case_number++;
+  endfunction
+
+  function automatic void fail_wrong_cases();
+    if (wrong_cases != "") begin
+      fail($sformatf("wrong cases:%s", wrong_cases));
+    end
+  endfunction
+
+  // A CHECK access that reports into the case instead of failing the run
+  task automatic read_flags(output logic [31:0] value, inout string problem);
+    ahb_response_t response;
+    ahb_read(CHECK, value, response);
+    if (response != AHB_OKAY) begin
+      note(problem, $sformatf("CHECK read answered %s", response.name()));
+      value = CHECK_ERROR;
+    end
+  endtask
+
+  task automatic write_flags(logic [31:0] value, inout string problem);
+    ahb_response_t response;
+    ahb_write(CHECK, value, response);
+    if (response != AHB_OKAY) begin
+      note(problem, $sformatf("CHECK write of %h answered %s", value, response.name()));
+    end
+  endtask
+
+  task automatic expect_flags(logic [31:0] expected, string when, inout string problem, output logic [31:0] value);
+    read_flags(value, problem);
+    if (value != CHECK_ERROR && value !== expected) begin
+      note(problem, $sformatf("CHECK %s %s, expected %h", flags_text(value), when, expected));
+    end
+  endtask
+
+  // The reads before the fabric's copy of the core reset ends get ERROR,
+  // and the first one served reads 0
+  task automatic expect_flags_after_core_reset(inout string problem);
+    logic [31:0]   value;
+    ahb_response_t response;
+    int            tries;
+    tries = 0;
+    do begin
+      ahb_read(CHECK, value, response);
+      tries++;
+    end while (response == AHB_ERROR && tries < 8);
+    if (response != AHB_OKAY) begin
+      note(problem, $sformatf("CHECK read after core reset answered %s", response.name()));
+    end else if (value !== '0) begin
+      note(problem, $sformatf("CHECK %h in the first read served after core reset", value));
+    end
+  endtask
+
+  function automatic string flags_text(logic [31:0] value);
+    if (value == CHECK_ERROR) begin
+      return "ERROR";
+    end
+    return $sformatf("%h", value);
+  endfunction
+
+  // Stimulus
+  function automatic void queue_vector_buffer(gemv_vector vector);
+    queue_vector(vector);
+    next_buffer ^= 1;
+  endfunction
+
+  function automatic void queue_port_of(gemv_strip strip, int q);
+    logic [255:0] lane [2][$];
+    strip.lane_beats(2 * q, lane[0]);
+    strip.lane_beats(2 * q + 1, lane[1]);
+    queue_port(q, lane);
+  endfunction
+
+  // Lanes of one strip with one fault on each partition of parts. Tiles
+  // go in and out at a tile boundary, and a partial tile loses one beat.
+  function automatic void queue_faulty_weights(gemv_strip strip, logic [3:0] parts, lane_fault_t kind);
+    logic [255:0] lanes [PARTS][$];
+    logic [255:0] beats [$];
+    logic [255:0] lane [2][$];
+    int           tiles;
+    int           tile;
+    for (int p = 0; p < PARTS; p++) begin
+      strip.lane_beats(p, beats);
+      lanes[p] = beats;
+      tiles = beats.size() / 8;
+      if (!parts[p]) begin
+        continue;
+      end
+      case (kind)
+        FAULT_EXTRA_TILE: begin
+          tile = $urandom_range(tiles);
+          for (int j = 0; j < 8; j++) begin
+            lanes[p].insert(8 * tile, {noise128(), noise128()});
+          end
+        end
+        FAULT_MISSING_TILE: begin
+          tile = $urandom_range(tiles - 1);
+          for (int j = 0; j < 8; j++) begin
+            lanes[p].delete(8 * tile);
+          end
+        end
+        FAULT_PARTIAL_TILE: begin
+          tile = $urandom_range(tiles - 1);
+          lanes[p].delete(8 * tile + $urandom_range(7));
+        end
+        default: begin
+        end
+      endcase
+    end
+    for (int q = 0; q < 2; q++) begin
+      lane[0] = lanes[2 * q];
+      lane[1] = lanes[2 * q + 1];
+      queue_port(q, lane);
+    end
+  endfunction
+
+  // The index of a strip with one live bit more or fewer for one partition
+  function automatic gemv_strip mask_fault_view(gemv_strip strip, int part, bit add);
+    gemv_strip view;
+    int        c;
+    int        r;
+    view      = new(strip.id, strip.vector, strip.length, strip.last_of_vector);
+    view.half = strip.half;
+    view.seed = strip.seed;
+    view.kind = strip.kind;
+    foreach (strip.mask[p, k]) begin
+      view.mask[p][k] = strip.mask[p][k];
+    end
+    do begin
+      c = $urandom_range(strip.columns() - 1);
+      r = $urandom_range(3);
+    end while (view.mask[part][c][r] == add);
+    view.mask[part][c][r] = add;
+    return view;
+  endfunction
+
+  function automatic bit stalls_partition(lane_fault_t kind, bit dense);
+    return kind == FAULT_MISSING_TILE || kind == FAULT_PARTIAL_TILE || (kind == FAULT_MASK_COUNT && !dense);
+  endfunction
+
+  // Waits until the case's strips up to a count are decided as the driver
+  // sees it: the last result beat has left and both ports took the strip's
+  // tlast. Returns stalled when nothing moves for STALL_CYCLES.
+  task automatic wait_decided(int checked, int port_strips[2], output bit stalled);
+    longint last_move;
+    longint moves;
+    longint seen;
+    stalled   = 0;
+    last_move = core_cycle;
+    seen      = -1;
+    while (strips_checked < checked || weight_strips[0] < port_strips[0] || weight_strips[1] < port_strips[1]) begin
+      @(posedge core_clk);
+      moves = results_received + weight_beats[0] + weight_beats[1] + commits_done + vectors_accepted;
+      if (moves != seen || loader_busy || job_queue.size() > 0) begin
+        seen      = moves;
+        last_move = core_cycle;
+      end else if (core_cycle - last_move > STALL_CYCLES) begin
+        stalled = 1;
+        break;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Tile count
+  // ==========================================================================
+  // One fault on one lane in one strip of three on a short vector. The
+  // strip's weights are held until a CHECK read shows no flag, since no
+  // flag may rise before the lane carries the faulty strip. CHECK is then
+  // read after each strip is decided. The faulty partition's rows of the
+  // faulty strip and later are not compared, and the other rows are. The
+  // driver's recovery follows: core reset, CHECK read as the first access,
+  // and the strips from the oldest one decided since the last clear read
+  // sent again.
+  task automatic run_fault_case(lane_fault_t kind, int part, int position, bit dense);
+    gemv_vector   vector;
+    gemv_strip    strips [CASE_STRIPS];
+    gemv_strip    view;
+    logic [31:0]  flags;
+    logic [31:0]  others;
+    int           base_checked;
+    int           base_strips [2];
+    int           port_strips [2];
+    int           decided;
+    int           good;
+    int           first_seen;
+    int           from;
+    bit           stalled;
+    longint       limit;
+    string        name;
+    string        problem;
+    string        ending;
+    result_beat_t head;
+
+    name    = $sformatf("%s on %s, %s, %s density", fault_name(kind), lane_name(part), position_name(position),
+                        dense ? string'("high") : string'("low"));
+    problem = "";
+    others  = ~(32'd1 << part);
+
+    vector = new(CASE_LENGTH);
+    queue_vector_buffer(vector);
+    for (int s = 0; s < CASE_STRIPS; s++) begin
+      strips[s] = new_strip(vector, CASE_LENGTH, s == CASE_STRIPS - 1, dense ? 100 : 15);
+      view      = strips[s];
+      if (s == position) begin
+        if (!dense) begin
+          strips[s].fill_count(part, (kind == FAULT_EXTRA_TILE) ? 0 : 1);
+        end
+        if (kind == FAULT_MASK_COUNT) begin
+          view = mask_fault_view(strips[s], part, !dense);
+        end
+      end
+      void'(queue_index(view));
+      queue_results(strips[s], (s >= position) ? 4'(1 << part) : 4'b0);
+    end
+    base_checked = strips_checked;
+    base_strips  = weight_strips;
+
+    // weights, the faulty strip after a clear read
+    for (int s = 0; s < CASE_STRIPS; s++) begin
+      if (s == position) begin
+        limit = core_cycle + WAIT_LIMIT;
+        while ((weight_queue[0].size() > 0 || weight_queue[1].size() > 0) && core_cycle < limit) begin
+          @(posedge core_clk);
+        end
+        read_flags(flags, problem);
+        if (flags != CHECK_ERROR && flags !== '0) begin
+          note(problem, $sformatf("CHECK %s before any beat of the faulty strip", flags_text(flags)));
+        end
+        queue_faulty_weights(strips[s], 4'(1 << part), kind);
+      end else begin
+        queue_weights(strips[s]);
+      end
+    end
+
+    // CHECK after each strip is decided
+    decided    = 0;
+    good       = 0;
+    first_seen = -1;
+    stalled    = 0;
+    while (decided < CASE_STRIPS && !stalled) begin
+      port_strips[0] = base_strips[0] + decided + 1;
+      port_strips[1] = base_strips[1] + decided + 1;
+      wait_decided(base_checked + decided + 1, port_strips, stalled);
+      if (!stalled) begin
+        decided++;
+      end
+      read_flags(flags, problem);
+      if (flags != CHECK_ERROR && (flags & others) !== '0) begin
+        note(problem, $sformatf("CHECK %s after %0d strips decided, a bit other than tile_count[%0d]",
+                                flags_text(flags), decided, part));
+      end
+      if (flags[part] === 1'b1) begin
+        if (first_seen < 0) begin
+          first_seen = decided;
+        end
+      end else if (first_seen >= 0) begin
+        note(problem, $sformatf("tile_count[%0d] fell without a core reset", part));
+      end else begin
+        good = decided;
+        if (decided > position) begin
+          note(problem, $sformatf("CHECK %s with the faulty strip decided, tile_count[%0d] unflagged", flags_text(flags), part));
+        end else if (stalled) begin
+          note(problem, $sformatf("CHECK %s with the results stopped, tile_count[%0d] unflagged", flags_text(flags), part));
+        end
+      end
+    end
+
+    // where the results stopped
+    ending = "every result beat";
+    if (stalled && expected_queue.size() == 0) begin
+      ending = "every result beat, and a port's tlast missing";
+      note(problem, ending);
+    end else if (stalled) begin
+      head   = expected_queue[0];
+      ending = $sformatf("results stopped at strip %0d beat %0d", head.strip, head.beat);
+      if (!stalls_partition(kind, dense)) begin
+        note(problem, $sformatf("%s, and nothing should stall", ending));
+      end else if (head.strip != strips[CASE_STRIPS - 1].id || head.beat != 32 * part) begin
+        note(problem, $sformatf("%s, before beat %0d of the last strip", ending, 32 * part));
+      end
+    end
+
+    // recovery
+    pulse_core_reset(14);
+    next_buffer = 0;
+    expect_flags_after_core_reset(problem);
+    wait_core_side();
+    from = (good < position) ? good : position;
+    queue_vector_buffer(vector);
+    for (int s = from; s < CASE_STRIPS; s++) begin
+      strips[s].half = next_half;
+      next_half ^= 1;
+      queue_strip(strips[s]);
+    end
+    expect_idle(0);
+    read_flags(flags, problem);
+    if (flags != CHECK_ERROR && flags !== '0) begin
+      note(problem, $sformatf("CHECK %s after the strips were sent again", flags_text(flags)));
+    end
+    report_case("tile count", name,
+                $sformatf("CHECK %s, tile_count[%0d] %s, %s, sent again from strip %0d", flags_text(flags), part,
+                          (first_seen < 0) ? "never seen" : $sformatf("first seen after %0d strips decided", first_seen),
+                          ending, from),
+                problem);
+  endtask
+
+  // Port w0 sends two empty strips and a third before any commit. Its
+  // tready must drop after the second while w1 goes on, and rise again
+  // once the walkers run.
+  task automatic run_port_ahead();
+    gemv_vector  vector;
+    gemv_strip   strips [3];
+    logic [31:0] flags;
+    int          base_strips [2];
+    int          base_beats;
+    int          held_beats;
+    int          ready_cycles;
+    longint      limit;
+    longint      commit_cycle;
+    string       problem;
+
+    problem = "";
+    vector  = new(CASE_LENGTH);
+    foreach (strips[s]) begin
+      strips[s] = new_strip(vector, CASE_LENGTH, s == 2, 50);
+      if (s < 2) begin
+        strips[s].fill(0, 0);
+        strips[s].fill(1, 0);
+      end
+      queue_results(strips[s]);
+    end
+    base_strips = weight_strips;
+    base_beats  = weight_beats[0];
+    foreach (strips[s]) begin
+      queue_port_of(strips[s], 0);
+    end
+    queue_port_of(strips[0], 1);
+
+    limit = core_cycle + WAIT_LIMIT;
+    while (weight_strips[0] < base_strips[0] + 2 && core_cycle < limit) begin
+      @(posedge core_clk);
+    end
+    if (weight_strips[0] < base_strips[0] + 2) begin
+      note(problem, $sformatf("w0 took %0d of its two empty strips", weight_strips[0] - base_strips[0]));
+    end
+    held_beats   = base_beats + 2;
+    ready_cycles = 0;
+    repeat (HOLD_CYCLES) begin
+      @(posedge core_clk);
+      if (w0_tready === 1'b1) begin
+        ready_cycles++;
+      end
+    end
+    if (weight_beats[0] != held_beats || ready_cycles > 0) begin
+      note(problem, $sformatf("w0_tready 1 in %0d of %0d cycles and %0d beats of the third strip taken, two strips ahead of idle walkers",
+                              ready_cycles, HOLD_CYCLES, weight_beats[0] - held_beats));
+    end
+    if (weight_strips[1] != base_strips[1] + 1) begin
+      note(problem, "w1 did not take its strip while w0 was held");
+    end
+
+    // the walkers run and free the port
+    commit_cycle = core_cycle;
+    queue_vector_buffer(vector);
+    foreach (strips[s]) begin
+      void'(queue_index(strips[s]));
+    end
+    queue_port_of(strips[1], 1);
+    queue_port_of(strips[2], 1);
+    limit = core_cycle + WAIT_LIMIT;
+    while (weight_beats[0] == held_beats && core_cycle < limit) begin
+      @(posedge core_clk);
+    end
+    if (weight_beats[0] == held_beats) begin
+      note(problem, "w0_tready never rose after the commits");
+    end
+    expect_idle(0);
+    read_flags(flags, problem);
+    if (flags != CHECK_ERROR && flags !== '0) begin
+      note(problem, $sformatf("CHECK %s after legal strips", flags_text(flags)));
+    end
+    report_case("wait rules", "w0 two empty strips ahead of its walkers",
+                $sformatf("w0_tready 0 for %0d cycles with a beat offered, rose %0d cycles after the commits were queued, CHECK %s",
+                          HOLD_CYCLES - ready_cycles, core_cycle - commit_cycle, flags_text(flags)),
+                problem);
+  endtask
+
+  // Walkers 0 and 1 finish two strips without tiles before w0 sends any
+  // beat. Their results may leave, and the third strip waits for w0.
+  task automatic run_walker_ahead();
+    gemv_vector  vector;
+    gemv_strip   strips [3];
+    logic [31:0] flags;
+    int          base_checked;
+    int          ended;
+    string       problem;
+
+    problem = "";
+    vector  = new(CASE_LENGTH);
+    queue_vector_buffer(vector);
+    base_checked = strips_checked;
+    foreach (strips[s]) begin
+      strips[s] = new_strip(vector, CASE_LENGTH, s == 2, 50);
+      if (s < 2) begin
+        strips[s].fill(0, 0);
+        strips[s].fill(1, 0);
+      end else begin
+        strips[s].fill_count(0, 2);
+      end
+      void'(queue_index(strips[s]));
+      queue_results(strips[s]);
+      queue_port_of(strips[s], 1);
+    end
+    wait_core_cycles(4 * HOLD_CYCLES);
+    ended = strips_checked - base_checked;
+    if (ended != 2) begin
+      note(problem, $sformatf("%0d strips ended before w0 sent anything, expected the two without its tiles", ended));
+    end
+    foreach (strips[s]) begin
+      queue_port_of(strips[s], 0);
+    end
+    expect_idle(0);
+    read_flags(flags, problem);
+    if (flags != CHECK_ERROR && flags !== '0) begin
+      note(problem, $sformatf("CHECK %s after legal strips", flags_text(flags)));
+    end
+    report_case("wait rules", "walkers 0 and 1 two strips ahead of w0",
+                $sformatf("%0d strips ended before w0 sent its beats, CHECK %s at the end", ended, flags_text(flags)), problem);
+  endtask
+
+  // Each fault kind on each lane and in each strip position of a vector,
+  // with the density alternating so that every pair of kind, lane,
+  // position and density meets. A partial tile runs once on each lane.
+  task automatic run_tile_count();
+    result_ready_percent = 100;
+    next_buffer          = 0;
+    case_number          = 0;
+    wrong_cases          = "";
+    run_port_ahead();
+    run_walker_ahead();
+    for (int kind = FAULT_EXTRA_TILE; kind <= FAULT_MASK_COUNT; kind++) begin
+      for (int part = 0; part < PARTS; part++) begin
+        for (int position = 0; position < CASE_STRIPS; position++) begin
+          run_fault_case(lane_fault_t'(kind), part, position, 1'((kind + part + position) % 2));
+        end
+      end
+    end
+    for (int part = 0; part < PARTS; part++) begin
+      run_fault_case(FAULT_PARTIAL_TILE, part, part % CASE_STRIPS, 1'(part % 2));
+    end
+    fail_wrong_cases();
+  endtask
+
+  // ==========================================================================
+  // Vector length
+  // ==========================================================================
+  // One vector and its strips, each strip flagged when it needs more beats
+  // than the vector has, counted up to 256. The rows of a flagged strip are
+  // not compared. CHECK is read at the first result beat of each flagged
+  // strip, which the flag must precede, and after the last strip, where
+  // vector_short holds the buffer's bit on top of the flags still set.
+  task automatic send_vector(int length, int beats, int lengths[$], int percent, output int buffer,
+                             output bit flagged, output logic [31:0] first_beat_flags, inout string problem);
+    gemv_vector  vector;
+    gemv_strip   strip;
+    int          base_results;
+    int          count;
+    logic [31:0] flags;
+    bit          short_strip;
+
+    vector           = new(length, beats);
+    buffer           = next_buffer;
+    count            = (vector.beats < VECTOR_BEATS) ? vector.beats : VECTOR_BEATS;
+    first_beat_flags = '0;
+    flagged          = 0;
+    base_results     = results_received;
+    queue_vector_buffer(vector);
+    foreach (lengths[s]) begin
+      strip       = new_strip(vector, lengths[s], s == lengths.size() - 1, percent);
+      short_strip = strip.columns() > count;
+      void'(queue_index(strip));
+      queue_results(strip, short_strip ? 4'hF : 4'h0);
+      queue_weights(strip);
+      if (short_strip) begin
+        flagged                    = 1;
+        expected_flags[4 + buffer] = 1'b1;
+        while (results_received <= base_results + RESULT_BEATS * s) begin
+          @(posedge core_clk);
+        end
+        read_flags(flags, problem);
+        first_beat_flags = flags;
+        if (flags[4 + buffer] !== 1'b1) begin
+          note(problem, $sformatf("CHECK %s at the first result beat of the strip of length %0d on %0d beats",
+                                  flags_text(flags), lengths[s], count));
+        end
+      end
+    end
+    expect_idle(0);
+  endtask
+
+  // A vector case from a clean CHECK: the strips, CHECK at their end, and
+  // the clearing writes, each with the value expected after it
+  task automatic run_vector_case(string name, int length, int beats, int lengths[$], int percent,
+                                 logic [31:0] clears[$]);
+    logic [31:0] flags;
+    logic [31:0] first_beat_flags;
+    int          buffer;
+    bit          flagged;
+    string       problem;
+    string       outcome;
+
+    problem = "";
+    send_vector(length, beats, lengths, percent, buffer, flagged, first_beat_flags, problem);
+    expect_flags(expected_flags, "at the end", problem, flags);
+    outcome = $sformatf("buffer %0d, CHECK %s at the end", buffer, flags_text(flags));
+    if (flagged) begin
+      outcome = $sformatf("buffer %0d, CHECK %s at the first result beat of the short strip, %s at the end",
+                          buffer, flags_text(first_beat_flags), flags_text(flags));
+    end
+    foreach (clears[k]) begin
+      write_flags(clears[k], problem);
+      expected_flags &= ~(clears[k] & 32'h30);
+      expect_flags(expected_flags, $sformatf("after writing %h", clears[k]), problem, flags);
+      outcome = {outcome, $sformatf(", %s after writing %h", flags_text(flags), clears[k])};
+    end
+    report_case("vector length", name, outcome, problem);
+  endtask
+
+  task automatic run_vector_cases();
+    int          lengths [$];
+    logic [31:0] clears [$];
+
+    // one beat short, the columns past the vector without a live tile
+    begin
+      gemv_vector  vector;
+      gemv_strip   strip;
+      logic [31:0] flags;
+      int          first_results;
+      string       problem;
+      problem = "";
+      vector  = new(48, 2);
+      queue_vector_buffer(vector);
+      strip = new_strip(vector, 48, 1, 60);
+      for (int p = 0; p < PARTS; p++) begin
+        strip.mask[p][2] = '0;
+      end
+      first_results = results_received;
+      void'(queue_index(strip));
+      queue_results(strip, 4'hF);
+      queue_weights(strip);
+      expected_flags = 32'h10;
+      while (results_received == first_results) begin
+        @(posedge core_clk);
+      end
+      expect_flags(32'h10, "at the first result beat", problem, flags);
+      expect_idle(0);
+      expect_flags(32'h10, "at the end", problem, flags);
+      write_flags(32'h10, problem);
+      expected_flags = '0;
+      expect_flags(32'h0, "after writing 00000010", problem, flags);
+      report_case("vector length", "one beat short (2 of 3 beats), no live column past the vector",
+                  $sformatf("buffer 0, CHECK %s after clearing", flags_text(flags)), problem);
+    end
+
+    lengths = {64};
+    clears  = {32'h10, 32'h0F, 32'hFFFF_FFCF, 32'h20};
+    run_vector_case("one beat short (3 of 4 beats)", 64, 3, lengths, 60, clears);
+
+    lengths = {16, 1024};
+    clears  = {};
+    run_vector_case("many beats short (1 of 64 beats), after a legal strip of length 16", 1024, 1, lengths, 5, clears);
+
+    lengths = {64};
+    clears  = {32'h10};
+    run_vector_case("full vector on the other buffer, flag of buffer 0 kept", 64, 0, lengths, 60, clears);
+
+    lengths = {48, 33};
+    clears  = {};
+    run_vector_case("full vector on the flagged buffer", 48, 0, lengths, 60, clears);
+
+    lengths = {1};
+    clears  = {};
+    run_vector_case("shortest legal vector (1 beat, length 1)", 1, 1, lengths, 100, clears);
+
+    lengths = {17, 32};
+    clears  = {};
+    run_vector_case("shortest legal vector (2 beats, lengths 17 and 32)", 32, 2, lengths, 60, clears);
+
+    lengths = {4096};
+    clears  = {};
+    run_vector_case("full 256-beat vector, length 4096", 4096, 256, lengths, 1, clears);
+
+    lengths = {4096};
+    clears  = {};
+    run_vector_case("258 beats, length 4096, the count held at 256", 4096, 258, lengths, 1, clears);
+
+    lengths = {32};
+    clears  = {};
+    run_vector_case("short on buffer 1 (1 of 2 beats)", 32, 1, lengths, 60, clears);
+
+    lengths = {80};
+    clears  = {32'h30};
+    run_vector_case("short on buffer 0 too (4 of 5 beats)", 80, 4, lengths, 60, clears);
+  endtask
+
+  // ==========================================================================
+  // Outcomes where the checks meet other events
+  // ==========================================================================
+  task automatic run_check_outcomes();
+    gemv_vector    vectors [2];
+    gemv_strip     strip;
+    logic [255:0]  empty [2][$];
+    logic [31:0]   flags;
+    logic [31:0]   value;
+    ahb_response_t response;
+    int            buffer;
+    int            base_beats;
+    int            polls;
+    longint        limit;
+    string         problem;
+
+    // Both checks in one strip, on both ports: extra tiles on partitions 1
+    // and 2 in the last strip of a short vector, then one tile missing on
+    // both in the first strip of the next vector, so that the rings end
+    // empty. Rows 0 and 3 of the second strip show that the walkers moved
+    // to the other buffer after the flagged strip.
+    problem    = "";
+    buffer     = next_buffer;
+    vectors[0] = new(48, 2);
+    vectors[1] = new(48);
+    queue_vector_buffer(vectors[0]);
+    queue_vector_buffer(vectors[1]);
+    strip = new_strip(vectors[0], 48, 1, 60);
+    void'(queue_index(strip));
+    queue_results(strip, 4'hF);
+    queue_faulty_weights(strip, 4'b0110, FAULT_EXTRA_TILE);
+    strip = new_strip(vectors[1], 48, 1, 60);
+    strip.fill_count(1, 3);
+    strip.fill_count(2, 3);
+    void'(queue_index(strip));
+    queue_results(strip, 4'b0110);
+    queue_faulty_weights(strip, 4'b0110, FAULT_MISSING_TILE);
+    expect_idle(0);
+    expected_flags = 32'h06 | (32'h10 << buffer);
+    expect_flags(expected_flags, "after both strips", problem, flags);
+    report_case("outcome", "both checks in one strip, extra tiles on partitions 1 and 2, one missing on each in the next",
+                $sformatf("short vector on buffer %0d, CHECK %s, engine idle", buffer, flags_text(flags)), problem);
+
+    // fabric reset
+    problem = "";
+    pulse_fabric_reset(10);
+    wait_fabric_open();
+    ahb_read(CHECK, value, response);
+    check_first_access("CHECK read after fabric reset");
+    if (response != AHB_OKAY || value !== expected_flags) begin
+      note(problem, $sformatf("CHECK %s %h, expected %h", response.name(), value, expected_flags));
+    end
+    report_case("outcome", "CHECK as the first access after a fabric reset",
+                $sformatf("%s %h at fabric edge %0d", response.name(), value, fabric_first_access_edge), problem);
+
+    // BIST keeps the flags and the counts. w0 ends an empty strip before the
+    // run, which pairs with the first strip committed after it.
+    problem    = "";
+    base_beats = weight_beats[0];
+    queue_port(0, empty);
+    limit = core_cycle + WAIT_LIMIT;
+    while (weight_beats[0] == base_beats && core_cycle < limit) begin
+      @(posedge core_clk);
+    end
+    ahb_write(BIST_CTRL, 32'h1, response);
+    if (response != AHB_OKAY) begin
+      note(problem, $sformatf("BIST start with flags set answered %s", response.name()));
+    end
+    polls = 0;
+    do begin
+      wait_fabric_cycles(100);
+      read_register(BIST_STATUS, value);
+      polls++;
+    end while (!value[31] && polls < 100);
+    expect_flags(expected_flags, "after BIST", problem, flags);
+    next_half   = 0;
+    next_buffer = 0;
+    vectors[0]  = new(CASE_LENGTH);
+    queue_vector_buffer(vectors[0]);
+    strip = new_strip(vectors[0], CASE_LENGTH, 0, 60);
+    strip.fill(0, 0);
+    strip.fill(1, 0);
+    void'(queue_index(strip));
+    queue_results(strip, 4'b0110);
+    queue_port_of(strip, 1);
+    strip = new_strip(vectors[0], CASE_LENGTH, 1, 60);
+    strip.fill_count(0, 2);
+    void'(queue_index(strip));
+    queue_results(strip, 4'b0110);
+    queue_weights(strip);
+    expect_idle(0);
+    expect_flags(expected_flags, "after the strips around BIST", problem, flags);
+    report_case("outcome", "flags across BIST, and a strip that w0 ended before it paired with the first after it",
+                $sformatf("BIST_STATUS %h, CHECK %s", value, flags_text(flags)), problem);
+
+    // writes of 1 clear vector_short alone
+    problem = "";
+    write_flags(32'h3F, problem);
+    expected_flags &= 32'h0F;
+    expect_flags(expected_flags, "after writing 0000003F", problem, flags);
+    write_flags(32'h0, problem);
+    expect_flags(expected_flags, "after writing 00000000", problem, flags);
+    report_case("outcome", "CHECK writes with tile_count set", $sformatf("CHECK %s", flags_text(flags)), problem);
+
+    // core reset
+    problem = "";
+    pulse_core_reset(14);
+    next_buffer = 0;
+    expect_flags_after_core_reset(problem);
+    wait_core_side();
+    expected_flags = '0;
+    vectors[0] = new(CASE_LENGTH);
+    queue_vector_buffer(vectors[0]);
+    strip = new_strip(vectors[0], CASE_LENGTH, 1, 60);
+    queue_strip(strip);
+    expect_idle(0);
+    expect_flags(32'h0, "after a legal strip", problem, flags);
+    report_case("outcome", "CHECK as the first access after a core reset, then a legal strip",
+                $sformatf("CHECK %s", flags_text(flags)), problem);
+  endtask
+
+  task automatic run_vector_length();
+    result_ready_percent = 100;
+    next_buffer          = 0;
+    case_number          = 0;
+    wrong_cases          = "";
+    expected_flags       = '0;
+    run_vector_cases();
+    run_check_outcomes();
+    fail_wrong_cases();
+  endtask
+
   // Chain definitions
   // Reads the chain lines of the top's definitions file into length and
   // invert. Returns 0 when the file cannot be opened. A line that cannot be
@@ -2563,6 +3375,10 @@ module gemv_tb;
     empty_beat_percent   = 0;
     strip_count          = 0;
     next_half            = 0;
+    next_buffer          = 0;
+    expected_flags       = '0;
+    case_number          = 0;
+    wrong_cases          = "";
   endtask
 
   function automatic longint watchdog_of(string name);
@@ -2570,6 +3386,8 @@ module gemv_tb;
       "workload":     return 60_000;
       "prefetch":     return 40_000;
       "scan":         return 70_000;
+      "tile_count":   return 120_000;
+      "vector_length": return 40_000;
       default:        return 30_000;
     endcase
   endfunction
@@ -2586,6 +3404,8 @@ module gemv_tb;
       "index_busy":   run_index_busy();
       "bist":         run_bist();
       "prefetch":     run_prefetch();
+      "tile_count":   run_tile_count();
+      "vector_length": run_vector_length();
       "scan": begin
         if (!$test$plusargs("pattern=alternate")) begin
           start_test_mode_accesses();

@@ -9,7 +9,8 @@ work=${BENCH_DIR:-$root/build/tb/bench}
 build_hook=${SIM_BUILD_HOOK:-$root/tools/hooks/sim_build.sh}
 hook=${FOUR_STATE_HOOK:-$root/tools/hooks/sim_four_state.sh}
 period=1.111
-runs=(workload sparse lanes short_vector stalls core_reset fabric_reset index_busy bist prefetch scan)
+# A run of several tests names them with commas, since sign-off takes twelve runs at most
+runs=(workload sparse lanes short_vector stalls core_reset,fabric_reset index_busy,bist prefetch tile_count vector_length scan)
 four_state_runs=("${runs[@]}")
 
 mkdir -p "$work"
@@ -75,7 +76,7 @@ for run in "${runs[@]}"; do
     failed=1
     grep -e 'BENCH FAIL' "$log" | head -5 || true
   fi
-  printf '%-14s %-5s %6.2f s  %s\n' "$run" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  printf '%-24s %-5s %6.2f s  %s\n' "$run" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf 'all runs       %6.2f s\n' "$total"
