@@ -2534,6 +2534,7 @@ module gemv_tb;
     int           good;
     int           first_seen;
     int           from;
+    int           stall_strip;
     bit           stalled;
     longint       limit;
     string        name;
@@ -2615,7 +2616,14 @@ module gemv_tb;
       end
     end
 
-    // where the results stopped
+    // A partition short of a tile stops in the last strip that has a live
+    // tile for it, at its first result beat
+    stall_strip = position;
+    for (int s = position + 1; s < CASE_STRIPS; s++) begin
+      if (strips[s].live_tiles(part) > 0) begin
+        stall_strip = s;
+      end
+    end
     ending = "every result beat";
     if (stalled && expected_queue.size() == 0) begin
       ending = "every result beat, and a port's tlast missing";
@@ -2625,8 +2633,8 @@ module gemv_tb;
       ending = $sformatf("results stopped at strip %0d beat %0d", head.strip, head.beat);
       if (!stalls_partition(kind, dense)) begin
         note(problem, $sformatf("%s, and nothing should stall", ending));
-      end else if (head.strip != strips[CASE_STRIPS - 1].id || head.beat != 32 * part) begin
-        note(problem, $sformatf("%s, before beat %0d of the last strip", ending, 32 * part));
+      end else if (head.strip != strips[stall_strip].id || head.beat != 32 * part) begin
+        note(problem, $sformatf("%s, expected at strip %0d beat %0d", ending, strips[stall_strip].id, 32 * part));
       end
     end
 
