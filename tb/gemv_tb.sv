@@ -895,6 +895,69 @@ module gemv_tb;
   endfunction
 
   // ==========================================================================
+  // Bus agent
+  // ==========================================================================
+  // The simulator's build expands every call of a bus task in place, with
+  // the whole master inside it. The stream check runs and the CHECK reads
+  // therefore reach the bus through this one process, which keeps the
+  // build's size and compile time near what they were before those runs.
+  typedef enum int {
+    AGENT_ACCESS,
+    AGENT_IDLE,
+    AGENT_CORE_SIDE
+  } agent_job_t;
+
+  bit            agent_request;
+  agent_job_t    agent_job;
+  bit            agent_write;
+  logic [11:0]   agent_address;
+  logic [31:0]   agent_data;
+  logic [31:0]   agent_value;
+  ahb_response_t agent_response;
+
+  initial begin
+    agent_request = 0;
+    forever begin
+      wait (agent_request);
+      case (agent_job)
+        AGENT_ACCESS:    ahb_single(agent_write, agent_address, agent_data, agent_value, agent_response);
+        AGENT_IDLE:      expect_idle(0);
+        default:         wait_core_side();
+      endcase
+      agent_request = 0;
+    end
+  end
+
+  task automatic agent_run(agent_job_t job, bit write = 0, logic [11:0] address = '0, logic [31:0] data = '0);
+    wait (!agent_request);
+    agent_job     = job;
+    agent_write   = write;
+    agent_address = address;
+    agent_data    = data;
+    agent_request = 1;
+    wait (!agent_request);
+  endtask
+
+  task automatic bus_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] value,
+                            output ahb_response_t response);
+    agent_run(AGENT_ACCESS, write, address, data);
+    value    = agent_value;
+    response = agent_response;
+  endtask
+
+  // CHECK reads 0 after legal traffic
+  task automatic expect_no_flags();
+    logic [31:0]   value;
+    ahb_response_t response;
+    bus_access(0, CHECK, '0, value, response);
+    if (response != AHB_OKAY) begin
+      fail($sformatf("read of %h answered %s", CHECK, response.name()));
+    end else if (value !== '0) begin
+      fail($sformatf("CHECK reads %h after legal traffic, expected 0", value));
+    end
+  endtask
+
+  // ==========================================================================
   // Index loader
   // ==========================================================================
   index_job job_queue [$];
@@ -1146,7 +1209,7 @@ module gemv_tb;
     expect_register(W0_STRIPS, 32'(weight_strips[0]), 32'hFFFF);
     expect_register(W1_STRIPS, 32'(weight_strips[1]), 32'hFFFF);
     if (check_flags) begin
-      expect_register(CHECK, 32'h0);
+      expect_no_flags();
     end
   endtask
 
@@ -2360,7 +2423,7 @@ module gemv_tb;
   // A CHECK access that reports into the case instead of failing the run
   task automatic read_flags(output logic [31:0] value, inout string problem);
     ahb_response_t response;
-    ahb_read(CHECK, value, response);
+    bus_access(0, CHECK, '0, value, response);
     if (response != AHB_OKAY) begin
       note(problem, $sformatf("CHECK read answered %s", response.name()));
       value = CHECK_ERROR;
@@ -2369,7 +2432,8 @@ module gemv_tb;
 
   task automatic write_flags(logic [31:0] value, inout string problem);
     ahb_response_t response;
-    ahb_write(CHECK, value, response);
+    logic [31:0]   unused;
+    bus_access(1, CHECK, value, unused, response);
     if (response != AHB_OKAY) begin
       note(problem, $sformatf("CHECK write of %h answered %s", value, response.name()));
     end
@@ -2390,7 +2454,7 @@ module gemv_tb;
     int            tries;
     tries = 0;
     do begin
-      ahb_read(CHECK, value, response);
+      bus_access(0, CHECK, '0, value, response);
       tries++;
     end while (response == AHB_ERROR && tries < 8);
     if (response != AHB_OKAY) begin
@@ -2642,7 +2706,7 @@ module gemv_tb;
     pulse_core_reset(14);
     next_buffer = 0;
     expect_flags_after_core_reset(problem);
-    wait_core_side();
+    agent_run(AGENT_CORE_SIDE);
     from = (good < position) ? good : position;
     queue_vector_buffer(vector);
     for (int s = from; s < CASE_STRIPS; s++) begin
@@ -2650,7 +2714,7 @@ module gemv_tb;
       next_half ^= 1;
       queue_strip(strips[s]);
     end
-    expect_idle(0);
+    agent_run(AGENT_IDLE);
     read_flags(flags, problem);
     if (flags != CHECK_ERROR && flags !== '0) begin
       note(problem, $sformatf("CHECK %s after the strips were sent again", flags_text(flags)));
@@ -2732,7 +2796,7 @@ module gemv_tb;
     if (weight_beats[0] == held_beats) begin
       note(problem, "w0_tready never rose after the commits");
     end
-    expect_idle(0);
+    agent_run(AGENT_IDLE);
     read_flags(flags, problem);
     if (flags != CHECK_ERROR && flags !== '0) begin
       note(problem, $sformatf("CHECK %s after legal strips", flags_text(flags)));
@@ -2777,7 +2841,7 @@ module gemv_tb;
     foreach (strips[s]) begin
       queue_port_of(strips[s], 0);
     end
-    expect_idle(0);
+    agent_run(AGENT_IDLE);
     read_flags(flags, problem);
     if (flags != CHECK_ERROR && flags !== '0) begin
       note(problem, $sformatf("CHECK %s after legal strips", flags_text(flags)));
@@ -2789,7 +2853,16 @@ module gemv_tb;
   // Each fault kind on each lane and in each strip position of a vector,
   // with the density alternating so that every pair of kind, lane,
   // position and density meets. A partial tile runs once on each lane.
+  typedef struct {
+    lane_fault_t kind;
+    int          part;
+    int          position;
+    bit          dense;
+  } fault_case_t;
+
   task automatic run_tile_count();
+    fault_case_t cases [$];
+
     result_ready_percent = 100;
     next_buffer          = 0;
     case_number          = 0;
@@ -2799,12 +2872,17 @@ module gemv_tb;
     for (int kind = FAULT_EXTRA_TILE; kind <= FAULT_MASK_COUNT; kind++) begin
       for (int part = 0; part < PARTS; part++) begin
         for (int position = 0; position < CASE_STRIPS; position++) begin
-          run_fault_case(lane_fault_t'(kind), part, position, 1'((kind + part + position) % 2));
+          cases.push_back('{lane_fault_t'(kind), part, position, 1'((kind + part + position) % 2)});
         end
       end
     end
     for (int part = 0; part < PARTS; part++) begin
-      run_fault_case(FAULT_PARTIAL_TILE, part, part % CASE_STRIPS, 1'(part % 2));
+      cases.push_back('{FAULT_PARTIAL_TILE, part, part % CASE_STRIPS, 1'(part % 2)});
+    end
+
+    // one call, so that the build expands the case once
+    foreach (cases[c]) begin
+      run_fault_case(cases[c].kind, cases[c].part, cases[c].position, cases[c].dense);
     end
     fail_wrong_cases();
   endtask
@@ -2853,7 +2931,7 @@ module gemv_tb;
         end
       end
     end
-    expect_idle(0);
+    agent_run(AGENT_IDLE);
   endtask
 
   // A vector case from a clean CHECK: the strips, CHECK at their end, and
@@ -2884,9 +2962,40 @@ module gemv_tb;
     report_case("vector length", name, outcome, problem);
   endtask
 
+  // A vector case with up to two strip lengths and four clearing writes,
+  // where 0 marks an unused entry
+  typedef struct {
+    string       name;
+    int          length;
+    int          beats;
+    int          lengths [2];
+    int          percent;
+    logic [31:0] clears [4];
+  } vector_case_t;
+
+  function automatic void add_vector_case(ref vector_case_t cases[$], input string name, input int length,
+                                          input int beats, input int first_length, input int second_length,
+                                          input int percent, input logic [31:0] clear0 = '0,
+                                          input logic [31:0] clear1 = '0, input logic [31:0] clear2 = '0,
+                                          input logic [31:0] clear3 = '0);
+    vector_case_t entry;
+    entry.name       = name;
+    entry.length     = length;
+    entry.beats      = beats;
+    entry.lengths[0] = first_length;
+    entry.lengths[1] = second_length;
+    entry.percent    = percent;
+    entry.clears[0]  = clear0;
+    entry.clears[1]  = clear1;
+    entry.clears[2]  = clear2;
+    entry.clears[3]  = clear3;
+    cases.push_back(entry);
+  endfunction
+
   task automatic run_vector_cases();
-    int          lengths [$];
-    logic [31:0] clears [$];
+    vector_case_t cases [$];
+    int           lengths [$];
+    logic [31:0]  clears [$];
 
     // one beat short, the columns past the vector without a live tile
     begin
@@ -2911,7 +3020,7 @@ module gemv_tb;
         @(posedge core_clk);
       end
       expect_flags(32'h10, "at the first result beat", problem, flags);
-      expect_idle(0);
+      agent_run(AGENT_IDLE);
       expect_flags(32'h10, "at the end", problem, flags);
       write_flags(32'h10, problem);
       expected_flags = '0;
@@ -2920,45 +3029,33 @@ module gemv_tb;
                   $sformatf("buffer 0, CHECK %s after clearing", flags_text(flags)), problem);
     end
 
-    lengths = {64};
-    clears  = {32'h10, 32'h0F, 32'hFFFF_FFCF, 32'h20};
-    run_vector_case("one beat short (3 of 4 beats)", 64, 3, lengths, 60, clears);
+    add_vector_case(cases, "one beat short (3 of 4 beats)", 64, 3, 64, 0, 60, 32'h10, 32'h0F, 32'hFFFF_FFCF, 32'h20);
+    add_vector_case(cases, "many beats short (1 of 64 beats), after a legal strip of length 16", 1024, 1, 16, 1024, 5);
+    add_vector_case(cases, "full vector on the other buffer, flag of buffer 0 kept", 64, 0, 64, 0, 60, 32'h10);
+    add_vector_case(cases, "full vector on the flagged buffer", 48, 0, 48, 33, 60);
+    add_vector_case(cases, "shortest legal vector (1 beat, length 1)", 1, 1, 1, 0, 100);
+    add_vector_case(cases, "shortest legal vector (2 beats, lengths 17 and 32)", 32, 2, 17, 32, 60);
+    add_vector_case(cases, "full 256-beat vector, length 4096", 4096, 256, 4096, 0, 1);
+    add_vector_case(cases, "258 beats, length 4096, the count held at 256", 4096, 258, 4096, 0, 1);
+    add_vector_case(cases, "short on buffer 1 (1 of 2 beats)", 32, 1, 32, 0, 60);
+    add_vector_case(cases, "short on buffer 0 too (4 of 5 beats)", 80, 4, 80, 0, 60, 32'h30);
 
-    lengths = {16, 1024};
-    clears  = {};
-    run_vector_case("many beats short (1 of 64 beats), after a legal strip of length 16", 1024, 1, lengths, 5, clears);
-
-    lengths = {64};
-    clears  = {32'h10};
-    run_vector_case("full vector on the other buffer, flag of buffer 0 kept", 64, 0, lengths, 60, clears);
-
-    lengths = {48, 33};
-    clears  = {};
-    run_vector_case("full vector on the flagged buffer", 48, 0, lengths, 60, clears);
-
-    lengths = {1};
-    clears  = {};
-    run_vector_case("shortest legal vector (1 beat, length 1)", 1, 1, lengths, 100, clears);
-
-    lengths = {17, 32};
-    clears  = {};
-    run_vector_case("shortest legal vector (2 beats, lengths 17 and 32)", 32, 2, lengths, 60, clears);
-
-    lengths = {4096};
-    clears  = {};
-    run_vector_case("full 256-beat vector, length 4096", 4096, 256, lengths, 1, clears);
-
-    lengths = {4096};
-    clears  = {};
-    run_vector_case("258 beats, length 4096, the count held at 256", 4096, 258, lengths, 1, clears);
-
-    lengths = {32};
-    clears  = {};
-    run_vector_case("short on buffer 1 (1 of 2 beats)", 32, 1, lengths, 60, clears);
-
-    lengths = {80};
-    clears  = {32'h30};
-    run_vector_case("short on buffer 0 too (4 of 5 beats)", 80, 4, lengths, 60, clears);
+    // one call, so that the build expands the case once
+    foreach (cases[c]) begin
+      lengths = {};
+      clears  = {};
+      foreach (cases[c].lengths[k]) begin
+        if (cases[c].lengths[k] > 0) begin
+          lengths.push_back(cases[c].lengths[k]);
+        end
+      end
+      foreach (cases[c].clears[k]) begin
+        if (cases[c].clears[k] != '0) begin
+          clears.push_back(cases[c].clears[k]);
+        end
+      end
+      run_vector_case(cases[c].name, cases[c].length, cases[c].beats, lengths, cases[c].percent, clears);
+    end
   endtask
 
   // ==========================================================================
@@ -2998,7 +3095,7 @@ module gemv_tb;
     void'(queue_index(strip));
     queue_results(strip, 4'b0110);
     queue_faulty_weights(strip, 4'b0110, FAULT_MISSING_TILE);
-    expect_idle(0);
+    agent_run(AGENT_IDLE);
     expected_flags = 32'h06 | (32'h10 << buffer);
     expect_flags(expected_flags, "after both strips", problem, flags);
     report_case("outcome", "both checks in one strip, extra tiles on partitions 1 and 2, one missing on each in the next",
@@ -3008,7 +3105,7 @@ module gemv_tb;
     problem = "";
     pulse_fabric_reset(10);
     wait_fabric_open();
-    ahb_read(CHECK, value, response);
+    bus_access(0, CHECK, '0, value, response);
     check_first_access("CHECK read after fabric reset");
     if (response != AHB_OKAY || value !== expected_flags) begin
       note(problem, $sformatf("CHECK %s %h, expected %h", response.name(), value, expected_flags));
@@ -3025,16 +3122,19 @@ module gemv_tb;
     while (weight_beats[0] == base_beats && core_cycle < limit) begin
       @(posedge core_clk);
     end
-    ahb_write(BIST_CTRL, 32'h1, response);
+    bus_access(1, BIST_CTRL, 32'h1, value, response);
     if (response != AHB_OKAY) begin
       note(problem, $sformatf("BIST start with flags set answered %s", response.name()));
     end
     polls = 0;
     do begin
       wait_fabric_cycles(100);
-      read_register(BIST_STATUS, value);
+      bus_access(0, BIST_STATUS, '0, value, response);
       polls++;
     end while (!value[31] && polls < 100);
+    if (value[31:30] !== 2'b10) begin
+      note(problem, $sformatf("BIST_STATUS %h %s after the run", value, response.name()));
+    end
     expect_flags(expected_flags, "after BIST", problem, flags);
     next_half   = 0;
     next_buffer = 0;
@@ -3051,7 +3151,7 @@ module gemv_tb;
     void'(queue_index(strip));
     queue_results(strip, 4'b0110);
     queue_weights(strip);
-    expect_idle(0);
+    agent_run(AGENT_IDLE);
     expect_flags(expected_flags, "after the strips around BIST", problem, flags);
     report_case("outcome", "flags across BIST, and a strip that w0 ended before it paired with the first after it",
                 $sformatf("BIST_STATUS %h, CHECK %s", value, flags_text(flags)), problem);
@@ -3070,13 +3170,13 @@ module gemv_tb;
     pulse_core_reset(14);
     next_buffer = 0;
     expect_flags_after_core_reset(problem);
-    wait_core_side();
+    agent_run(AGENT_CORE_SIDE);
     expected_flags = '0;
     vectors[0] = new(CASE_LENGTH);
     queue_vector_buffer(vectors[0]);
     strip = new_strip(vectors[0], CASE_LENGTH, 1, 60);
     queue_strip(strip);
-    expect_idle(0);
+    agent_run(AGENT_IDLE);
     expect_flags(32'h0, "after a legal strip", problem, flags);
     report_case("outcome", "CHECK as the first access after a core reset, then a legal strip",
                 $sformatf("CHECK %s", flags_text(flags)), problem);
@@ -3490,7 +3590,7 @@ module gemv_tb;
       end
       run_test(test_name);
       if (test_name != "scan") begin
-        expect_register(CHECK, 32'h0);
+        expect_no_flags();
       end
     end
 
