@@ -904,7 +904,8 @@ module gemv_tb;
   typedef enum int {
     AGENT_ACCESS,
     AGENT_IDLE,
-    AGENT_CORE_SIDE
+    AGENT_CORE_SIDE,
+    AGENT_NO_FLAGS
   } agent_job_t;
 
   bit            agent_request;
@@ -922,7 +923,8 @@ module gemv_tb;
       case (agent_job)
         AGENT_ACCESS:    ahb_single(agent_write, agent_address, agent_data, agent_value, agent_response);
         AGENT_IDLE:      expect_idle(0);
-        default:         wait_core_side();
+        AGENT_CORE_SIDE: wait_core_side();
+        default:         check_no_flags();
       endcase
       agent_request = 0;
     end
@@ -945,11 +947,23 @@ module gemv_tb;
     response = agent_response;
   endtask
 
-  // CHECK reads 0 after legal traffic
-  task automatic expect_no_flags();
-    logic [31:0]   value;
+  task automatic read_check(output logic [31:0] value);
     ahb_response_t response;
     bus_access(0, CHECK, '0, value, response);
+    if (response != AHB_OKAY) begin
+      fail($sformatf("read of %h answered %s", CHECK, response.name()));
+    end
+  endtask
+
+  // CHECK reads 0 after legal traffic
+  task automatic expect_no_flags();
+    agent_run(AGENT_NO_FLAGS);
+  endtask
+
+  task automatic check_no_flags();
+    logic [31:0]   value;
+    ahb_response_t response;
+    ahb_single(0, CHECK, '0, value, response);
     if (response != AHB_OKAY) begin
       fail($sformatf("read of %h answered %s", CHECK, response.name()));
     end else if (value !== '0) begin
@@ -1776,7 +1790,7 @@ module gemv_tb;
           read_register(STATUS, final_status);
           polls++;
         end while (!final_status[0] && polls < 20);
-        read_register(CHECK, final_flags);
+        read_check(final_flags);
         if (strips_checked < strips_expected) begin
           problem = $sformatf("%0d of %0d strips ended", 2 - (strips_expected - strips_checked), 2);
         end else if (final_flags !== '0) begin
@@ -1962,7 +1976,7 @@ module gemv_tb;
           read_register(STATUS, final_status);
           polls++;
         end while (!final_status[0] && polls < 20);
-        read_register(CHECK, final_flags);
+        read_check(final_flags);
         if (strips_checked < strips_expected) begin
           problem = $sformatf("%0d of %0d strips ended", 2 - (strips_expected - strips_checked), 2);
         end else if (final_flags !== '0) begin
@@ -3182,6 +3196,30 @@ module gemv_tb;
                 $sformatf("CHECK %s", flags_text(flags)), problem);
   endtask
 
+  // The stream check runs go in a process of their own, which the build
+  // compiles apart from the main sequence, in a fraction of its time
+  bit    stream_request;
+  string stream_test;
+
+  initial begin
+    stream_request = 0;
+    forever begin
+      wait (stream_request);
+      if (stream_test == "tile_count") begin
+        run_tile_count();
+      end else begin
+        run_vector_length();
+      end
+      stream_request = 0;
+    end
+  end
+
+  task automatic run_stream_test(string name);
+    stream_test    = name;
+    stream_request = 1;
+    wait (!stream_request);
+  endtask
+
   task automatic run_vector_length();
     result_ready_percent = 100;
     next_buffer          = 0;
@@ -3512,8 +3550,8 @@ module gemv_tb;
       "index_busy":   run_index_busy();
       "bist":         run_bist();
       "prefetch":     run_prefetch();
-      "tile_count":   run_tile_count();
-      "vector_length": run_vector_length();
+      "tile_count":   run_stream_test(name);
+      "vector_length": run_stream_test(name);
       "scan": begin
         if (!$test$plusargs("pattern=alternate")) begin
           start_test_mode_accesses();
