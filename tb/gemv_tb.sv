@@ -2604,6 +2604,7 @@ module gemv_tb;
     gemv_strip    strips [CASE_STRIPS];
     gemv_strip    view;
     logic [31:0]  flags;
+    logic [31:0]  last_flags;
     logic [31:0]  others;
     int           base_checked;
     int           base_strips [2];
@@ -2717,6 +2718,7 @@ module gemv_tb;
     end
 
     // recovery
+    last_flags = flags;
     pulse_core_reset(14);
     next_buffer = 0;
     expect_flags_after_core_reset(problem);
@@ -2734,7 +2736,8 @@ module gemv_tb;
       note(problem, $sformatf("CHECK %s after the strips were sent again", flags_text(flags)));
     end
     report_case("tile count", name,
-                $sformatf("CHECK %s, tile_count[%0d] %s, %s, sent again from strip %0d", flags_text(flags), part,
+                $sformatf("CHECK %s before the core reset, tile_count[%0d] %s, %s, sent again from strip %0d",
+                          flags_text(last_flags), part,
                           (first_seen < 0) ? "never seen" : $sformatf("first seen after %0d strips decided", first_seen),
                           ending, from),
                 problem);
