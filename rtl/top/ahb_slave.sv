@@ -33,17 +33,19 @@ module ahb_slave
 
   // request to the core side
   output logic        request,
-  output logic [2:0]  request_register,
+  output logic [3:0]  request_register,
   output logic        request_start,
+  output logic [1:0]  request_clear,
   input  logic [31:0] response_data,
   input  logic        response_error
 );
 
-  // register offsets, bits [4:2]
-  localparam logic [2:0] REG_CONFIG      = 3'd0;
-  localparam logic [2:0] REG_HALF_STATE  = 3'd2;
-  localparam logic [2:0] REG_COMMIT      = 3'd3;
-  localparam logic [2:0] REG_BIST_CTRL   = 3'd4;
+  // register offsets, bits [5:2]
+  localparam logic [3:0] REG_CONFIG      = 4'd0;
+  localparam logic [3:0] REG_HALF_STATE  = 4'd2;
+  localparam logic [3:0] REG_COMMIT      = 4'd3;
+  localparam logic [3:0] REG_BIST_CTRL   = 4'd4;
+  localparam logic [3:0] REG_CHECK       = 4'd8;
 
   localparam logic [12:0] MAX_LENGTH = 13'd4096;
 
@@ -71,11 +73,14 @@ module ahb_slave
   logic        entry_commit_next;
   logic [7:0]  entry_address;
   logic [7:0]  entry_address_next;
-  logic [2:0]  access_register;
-  logic [2:0]  access_register_next;
+  logic [3:0]  access_register;
+  logic [3:0]  access_register_next;
+  logic        access_write;
+  logic        access_write_next;
   logic        request_next;
-  logic [2:0]  request_register_next;
+  logic [3:0]  request_register_next;
   logic        request_start_next;
+  logic [1:0]  request_clear_next;
   logic [1:0]  pending;
   logic [1:0]  pending_set;
   logic [1:0]  pending_next;
@@ -86,7 +91,7 @@ module ahb_slave
   logic        word_access;
   logic        index_window;
   logic        register_window;
-  logic [2:0]  register_select;
+  logic [3:0]  register_select;
   logic        index_half;
   logic        room_now;
   logic        commit_half;
@@ -99,8 +104,8 @@ module ahb_slave
   assign address_phase   = ahb_hsel & ahb_htrans_active & ahb_hready;
   assign word_access     = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00);
   assign index_window    = ahb_haddr[11:10] == 2'b01;
-  assign register_window = ahb_haddr[11:5] == 7'd0;
-  assign register_select = ahb_haddr[4:2];
+  assign register_window = ahb_haddr[11:6] == 6'd0;
+  assign register_select = ahb_haddr[5:2];
   assign index_half      = ahb_haddr[9];
 
   assign commit_half       = ahb_hwdata[24];
@@ -147,9 +152,11 @@ module ahb_slave
     entry_commit_next     = entry_commit;
     entry_address_next    = entry_address;
     access_register_next  = access_register;
+    access_write_next     = access_write;
     request_next          = request;
     request_register_next = request_register;
     request_start_next    = request_start;
+    request_clear_next    = request_clear;
 
     case (state)
 
@@ -172,6 +179,7 @@ module ahb_slave
             end
           end else if (register_window) begin
             access_register_next = register_select;
+            access_write_next    = ahb_hwrite;
             case (register_select)
               REG_CONFIG: begin
                 if (ahb_hwrite) begin
@@ -197,6 +205,13 @@ module ahb_slave
               end
               REG_BIST_CTRL: begin
                 if (~ahb_hwrite | ~core_running) begin
+                  state_next = STATE_ERROR;
+                end else begin
+                  state_next = STATE_REQUEST;
+                end
+              end
+              REG_CHECK: begin
+                if (~core_running) begin
                   state_next = STATE_ERROR;
                 end else begin
                   state_next = STATE_REQUEST;
@@ -257,6 +272,7 @@ module ahb_slave
             request_next          = 1'b1;
             request_register_next = access_register;
             request_start_next    = (access_register == REG_BIST_CTRL) & ahb_hwdata[0];
+            request_clear_next    = ((access_register == REG_CHECK) & access_write) ? ahb_hwdata[5:4] : 2'b00;
           end
         end else if (acknowledge) begin
           request_next = 1'b0;
@@ -318,8 +334,10 @@ module ahb_slave
   // request fields change only when the request rises
   always_ff @(posedge clk) begin
     access_register  <= access_register_next;
+    access_write     <= access_write_next;
     request_register <= request_register_next;
     request_start    <= request_start_next;
+    request_clear    <= request_clear_next;
   end
 
   // ==========================================================================

@@ -8,8 +8,9 @@ module core_handshake (
 
   // request from the fabric side
   input  logic        request,
-  input  logic [2:0]  request_register,
+  input  logic [3:0]  request_register,
   input  logic        request_start,
+  input  logic [1:0]  request_clear,
   output logic        acknowledge,
   output logic [31:0] response_data,
   output logic        response_error,
@@ -26,15 +27,21 @@ module core_handshake (
   input  logic        bist_done,
   input  logic [18:0] bist_fail,
   input  logic [15:0] w0_strips,
-  input  logic [15:0] w1_strips
+  input  logic [15:0] w1_strips,
+
+  // stream checks
+  input  logic [3:0]  tile_count,
+  input  logic [1:0]  vector_short,
+  output logic [1:0]  short_clear
 );
 
-  // register offsets, bits [4:2]
-  localparam logic [2:0] REG_STATUS      = 3'd1;
-  localparam logic [2:0] REG_BIST_CTRL   = 3'd4;
-  localparam logic [2:0] REG_BIST_STATUS = 3'd5;
-  localparam logic [2:0] REG_W0_STRIPS   = 3'd6;
-  localparam logic [2:0] REG_W1_STRIPS   = 3'd7;
+  // register offsets, bits [5:2]
+  localparam logic [3:0] REG_STATUS      = 4'd1;
+  localparam logic [3:0] REG_BIST_CTRL   = 4'd4;
+  localparam logic [3:0] REG_BIST_STATUS = 4'd5;
+  localparam logic [3:0] REG_W0_STRIPS   = 4'd6;
+  localparam logic [3:0] REG_W1_STRIPS   = 4'd7;
+  localparam logic [3:0] REG_CHECK       = 4'd8;
 
   logic        request_synced;
   logic        take;
@@ -73,6 +80,9 @@ module core_handshake (
       REG_W1_STRIPS: begin
         value = {16'd0, w1_strips};
       end
+      REG_CHECK: begin
+        value = {26'd0, vector_short, tile_count};
+      end
       default: begin
         value_error = 1'b1;
       end
@@ -86,8 +96,10 @@ module core_handshake (
     if (~rst_n | ~fabric_rst_n) begin
       acknowledge <= 1'b0;
       bist_start  <= 1'b0;
+      short_clear <= '0;
     end else begin
-      bist_start <= take & (request_register == REG_BIST_CTRL) & start_allowed;
+      bist_start  <= take & (request_register == REG_BIST_CTRL) & start_allowed;
+      short_clear <= (take & (request_register == REG_CHECK)) ? request_clear : 2'b00;
       if (take) begin
         acknowledge <= 1'b1;
       end else if (~request_synced) begin

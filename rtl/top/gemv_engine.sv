@@ -84,6 +84,9 @@ module gemv_engine
   logic [PARTS-1:0]       wt_valid;
   logic [LANE_WIDTH-1:0]  wt_data [PARTS];
   logic [PARTS-1:0]       wt_credit;
+  logic [1:0]             port_last_taken;
+  logic [1:0]             port_lane_last;
+  logic [1:0]             port_check_hold;
 
   // index
   logic                   index_valid;
@@ -116,6 +119,11 @@ module gemv_engine
   logic [1:0]             buffer_ready;
   logic [1:0]             buffer_release;
   logic                   loader_filling;
+  logic [7:0]             buffer_last_beat [2];
+  logic [1:0]             walker_short [PARTS];
+  logic [1:0]             short_set;
+  logic [1:0]             short_clear;
+  logic [1:0]             vector_short;
 
   // walkers and descriptors
   logic [1:0]             walker_half_left [PARTS];
@@ -135,6 +143,12 @@ module gemv_engine
   logic [PARTS-1:0]       desc_last;
   logic [PARTS-1:0]       desc_credit;
   logic [PARTS-1:0]       desc_return;
+
+  // stream checks
+  logic [PARTS-1:0]       tile_error;
+  logic [PARTS-1:0]       lane_hold;
+  logic [PARTS-1:0]       walker_hold;
+  logic                   release_holds;
 
   // results
   logic [PARTS-1:0]       res_valid;
@@ -294,7 +308,10 @@ module gemv_engine
     .bist_done          (bist_done),
     .bist_fail          ({index_bist_fail, vector_bist_fail, part_bist_fail[3], part_bist_fail[2], part_bist_fail[1], part_bist_fail[0]}),
     .w0_strips          (port_strips[0]),
-    .w1_strips          (port_strips[1])
+    .w1_strips          (port_strips[1]),
+    .tile_count         (tile_error),
+    .vector_short       (vector_short),
+    .short_clear        (short_clear)
   );
 
   // The slave answers OKAY with no wait state from the first cycle of its
@@ -313,6 +330,7 @@ module gemv_engine
     .clear_n      (clear_n),
     .scan_en      (scan_en),
     .bist_hold    (bist_hold),
+    .check_hold   (port_check_hold[0]),
     .tdata        (w0_tdata),
     .tkeep        (w0_tkeep),
     .tvalid       (w0_tvalid),
@@ -321,6 +339,8 @@ module gemv_engine
     .lane_valid   (port_valid[0]),
     .lane_data    (port_data[0]),
     .lane_credit  (port_credit[0]),
+    .last_taken   (port_last_taken[0]),
+    .lane_last    (port_lane_last[0]),
     .strips       (port_strips[0]),
     .credits_full (port_credits_full[0])
   );
@@ -332,6 +352,7 @@ module gemv_engine
     .clear_n      (clear_n),
     .scan_en      (scan_en),
     .bist_hold    (bist_hold),
+    .check_hold   (port_check_hold[1]),
     .tdata        (w1_tdata),
     .tkeep        (w1_tkeep),
     .tvalid       (w1_tvalid),
@@ -340,6 +361,8 @@ module gemv_engine
     .lane_valid   (port_valid[1]),
     .lane_data    (port_data[1]),
     .lane_credit  (port_credit[1]),
+    .last_taken   (port_last_taken[1]),
+    .lane_last    (port_lane_last[1]),
     .strips       (port_strips[1]),
     .credits_full (port_credits_full[1])
   );
@@ -414,11 +437,45 @@ module gemv_engine
     .buffer_ready   (buffer_ready),
     .buffer_release (buffer_release),
     .filling        (loader_filling),
+    .last_beat      (buffer_last_beat),
+    .short_set      (short_set),
+    .short_clear    (short_clear),
+    .vector_short   (vector_short),
     .bist_start     (bist_unit_start),
     .bist_hold      (bist_hold),
     .bist_done      (vector_bist_done),
     .bist_fail      (vector_bist_fail)
   );
+
+  // ==========================================================================
+  // Stream checks
+  // ==========================================================================
+
+  // Once any lane is flagged, no check holds a port or a walker, so that a
+  // broken stream cannot stop a healthy lane behind it.
+  assign release_holds = |tile_error;
+
+  for (genvar part = 0; part < PARTS; part++) begin : g_check
+    tile_check u_tile_check (
+      .clk             (core_clock),
+      .rst_n           (core_reset_n),
+      .release_holds   (release_holds),
+      .lane_beat       (port_valid[part / 2][part % 2]),
+      .port_last       (port_lane_last[part / 2]),
+      .port_last_taken (port_last_taken[part / 2]),
+      .issue_valid     (issue_valid[part]),
+      .issue_mask      (issue_mask[part]),
+      .issue_last      (issue_last[part]),
+      .port_hold       (lane_hold[part]),
+      .walker_hold     (walker_hold[part]),
+      .error           (tile_error[part])
+    );
+  end
+
+  assign port_check_hold[0] = lane_hold[0] | lane_hold[1];
+  assign port_check_hold[1] = lane_hold[2] | lane_hold[3];
+
+  assign short_set = walker_short[0] | walker_short[1] | walker_short[2] | walker_short[3];
 
   // ==========================================================================
   // Walkers and descriptor stages
@@ -444,6 +501,9 @@ module gemv_engine
       .last_vector        (last_vector),
       .half_left          (walker_half_left[part]),
       .vector_left        (walker_vector_left[part]),
+      .hold               (walker_hold[part]),
+      .vector_last_beat   (buffer_last_beat),
+      .vector_short       (walker_short[part]),
       .index_request      (index_request[part]),
       .index_address      (index_address[part]),
       .index_grant        (index_grant[part]),

@@ -46,7 +46,12 @@ module host_interface (
   input  logic        bist_done,
   input  logic [18:0] bist_fail,
   input  logic [15:0] w0_strips,
-  input  logic [15:0] w1_strips
+  input  logic [15:0] w1_strips,
+
+  // stream checks
+  input  logic [3:0]  tile_count,
+  input  logic [1:0]  vector_short,
+  output logic [1:0]  short_clear
 );
 
   logic        fifo_push;
@@ -57,8 +62,9 @@ module host_interface (
   logic [40:0] head;
 
   logic        request;
-  logic [2:0]  request_register;
+  logic [3:0]  request_register;
   logic        request_start;
+  logic [1:0]  request_clear;
   logic        acknowledge;
   logic        acknowledge_synced;
   logic [31:0] response_data;
@@ -107,6 +113,7 @@ module host_interface (
     .request           (request),
     .request_register  (request_register),
     .request_start     (request_start),
+    .request_clear     (request_clear),
     .response_data     (response_data),
     .response_error    (response_error)
   );
@@ -151,6 +158,7 @@ module host_interface (
     .request          (request),
     .request_register (request_register),
     .request_start    (request_start),
+    .request_clear    (request_clear),
     .acknowledge      (acknowledge),
     .response_data    (response_data),
     .response_error   (response_error),
@@ -165,7 +173,10 @@ module host_interface (
     .bist_done        (bist_done),
     .bist_fail        (bist_fail),
     .w0_strips        (w0_strips),
-    .w1_strips        (w1_strips)
+    .w1_strips        (w1_strips),
+    .tile_count       (tile_count),
+    .vector_short     (vector_short),
+    .short_clear      (short_clear)
   );
 
 endmodule

@@ -20,6 +20,11 @@ module index_walker
   output logic [1:0]  half_left,
   output logic [1:0]  vector_left,
 
+  // stream checks
+  input  logic        hold,
+  input  logic [7:0]  vector_last_beat [2],
+  output logic [1:0]  vector_short,
+
   // index reads
   output logic        index_request,
   output logic [7:0]  index_address,
@@ -87,7 +92,7 @@ module index_walker
   // Strip start and end
   // ==========================================================================
 
-  assign start = ~running
+  assign start = ~running & ~hold
                & half_ready[half_pointer] & ~half_left[half_pointer]
                & vector_ready[vector_pointer] & ~vector_left[vector_pointer];
 
@@ -126,6 +131,9 @@ module index_walker
   end
 
   assign strip_last_column = last_column[half_pointer];
+
+  // the strip needs more beats than its buffer received
+  assign vector_short = (start & (strip_last_column > vector_last_beat[vector_pointer])) ? (2'b01 << vector_pointer) : 2'b00;
   assign last_word         = strip_last_column[7:3];
   assign on_last_word      = word_number == last_word;
 

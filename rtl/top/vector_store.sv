@@ -30,6 +30,12 @@ module vector_store
   output logic [1:0]          buffer_release,
   output logic                filling,
 
+  // vector length check
+  output logic [7:0]          last_beat [2],
+  input  logic [1:0]          short_set,
+  input  logic [1:0]          short_clear,
+  output logic [1:0]          vector_short,
+
   // test
   input  logic                bist_start,
   input  logic                bist_hold,
@@ -94,6 +100,29 @@ module vector_store
   end
 
   // ==========================================================================
+  // Vector length check
+  // ==========================================================================
+
+  // index of each buffer's last beat, 255 for a full buffer
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_last
+    always_ff @(posedge clk) begin
+      if (accept_last & (fill_pointer == 1'(buffer))) begin
+        last_beat[buffer] <= beat_count[8] ? 8'hFF : beat_count[7:0];
+      end
+    end
+  end
+
+  // A flagged buffer is not filled again until the flag is cleared, so every
+  // strip that set the flag used the same vector.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vector_short <= '0;
+    end else begin
+      vector_short <= (vector_short & ~short_clear) | short_set;
+    end
+  end
+
+  // ==========================================================================
   // Buffer flags
   // ==========================================================================
 
@@ -122,7 +151,7 @@ module vector_store
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ~ready_next[fill_next] & ~bist_hold;
+      ready_q <= ~ready_next[fill_next] & ~vector_short[fill_next] & ~bist_hold;
     end
   end
 

@@ -10,6 +10,7 @@ module weight_ingress
   input  logic                      clear_n,
   input  logic                      scan_en,
   input  logic                      bist_hold,
+  input  logic                      check_hold,
 
   // port
   input  logic [2*LANE_WIDTH-1:0]   tdata,
@@ -22,6 +23,10 @@ module weight_ingress
   output logic [1:0]                lane_valid,
   output logic [LANE_WIDTH-1:0]     lane_data [2],
   input  logic [1:0]                lane_credit,
+
+  // tile count check
+  output logic                      last_taken,
+  output logic                      lane_last,
 
   // status
   output logic [15:0]               strips,
@@ -44,8 +49,9 @@ module weight_ingress
   // Acceptance
   // ==========================================================================
 
-  assign tready = ready_q & port_rst_n & ~bist_hold;
-  assign accept = tvalid & tready;
+  assign tready     = ready_q & port_rst_n & ~bist_hold & ~check_hold;
+  assign accept     = tvalid & tready;
+  assign last_taken = accept & tlast;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_take
     assign present[lane] = |tkeep[KEEP_HALF*lane +: KEEP_HALF];
@@ -101,8 +107,10 @@ module weight_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= '0;
+      lane_last  <= 1'b0;
     end else begin
       lane_valid <= take;
+      lane_last  <= last_taken;
     end
   end
 
