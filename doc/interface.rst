@@ -561,16 +561,17 @@ order of section 5.2. ``CHECK.tile_count[p]`` is set in the following cases.
 
 * The two counts of a strip differ once both sides have finished it.
 * The walker has sent more live bits in a strip than the lane carried in the
-  same strip, which the port has finished. The flag is set with the
-  descriptor that passes the lane's count, so that a missing tile cannot stop
-  the partition without a flag.
+  same strip, which the port has finished. The flag is set within three
+  cycles of the descriptor that passes the lane's count, so that a missing
+  tile cannot stop the partition without a flag.
 * The lane has carried more tiles in a strip than the walker sent live bits
-  for it, after the walker has finished it. The flag is set with the beat
-  that passes the walker's count.
+  for it, after the walker has finished it. The flag is set within three
+  cycles of the beat that passes the walker's count.
 * The lane's present beats in a strip are not a multiple of 8.
 
-Counts saturate at 2,047 tiles, twice the largest legal count, so every
-difference in count is seen. The check cannot see a mask that disagrees with
+The lane's count saturates at 2,047 tiles, twice the largest legal count,
+and the walker sends at most 1,024 live bits in a strip, so every difference
+in count is seen. The check cannot see a mask that disagrees with
 the tiles only in which of its bits are live, because the stream carries no
 tile position.
 
