@@ -11,7 +11,9 @@ recomputed budget where one applies. A second review of the plan added six
 more cases (C1 to C6). A reading of the RTL against *GEMV Engine Interface*
 after release 1.2 found four more (F1 to F4). The testbench was extended to
 show F1 and F2 failing on release 1.2, and release 1.3 fixes both in metal.
-F3 and F4 are open and have no test yet. Every other finding has a fix, and
+Release 2.0 adds stream checks for F3 and F4 (*GEMV Engine Interface*,
+section 11), whose design was reviewed in the same way before its RTL was
+written, which added four more cases (D1 to D4). Every finding has a fix, and
 the design in *GEMV Engine Specification* includes them all.
 
 2 Findings
@@ -199,19 +201,61 @@ The table lists each finding, its fix and the run or check that covers it.
        with the tiles sent, shifts every later strip of that partition.
        ``res_tlast`` and ``W0_STRIPS`` stay right, and nothing flags it.
      - medium
-     - Open. A check needs a tile count per strip and lane against the
-       descriptors' live bits, about 100 flops, so it waits for a revision on
-       all layers.
-     - none yet
+     - A tile count check for each partition pairs the lane's strips, framed
+       by ``tlast``, with its walker's strips, and sets
+       ``CHECK.tile_count[p]`` when the counts differ, early where a tile is
+       missing. It holds at most two finished strips of the side that is
+       ahead and makes that side wait beyond. Release 2.0, 184 flops against
+       an estimate of about 100, since each partition keeps two finished
+       strips and both running counts at full width. A mask that disagrees
+       only in which bits are live is not seen.
+     - tile_count (72 cases), and every other run reads ``CHECK`` as 0 at
+       its end
    * - F4
      - A vector shorter than ceil(L/16) beats, which *GEMV Engine
        Interface*, section 4, leaves undefined, gives results from stale
        buffer contents, and nothing flags it.
      - low
-     - Open. A check needs the beat count kept for each buffer and compared
-       at the walkers' reads, about 19 flops and 60 gates, so it waits for a
-       revision on all layers.
-     - none yet
+     - Each buffer keeps the index of its last beat, and each walker compares
+       its strip's last column with it at the strip's start and sets
+       ``CHECK.vector_short[n]``. Release 2.0, 18 flops against an estimate
+       of about 19.
+     - vector_length
+   * - D1
+     - With the check holding a port at two strips ahead, a missing tile on
+       lane 0 stopped partition 0, the merge then stopped partition 1's
+       results, walker 1 could not finish its strip, and port 0 stayed held
+       for lane 1 with the strip that partition 0 needed behind it. Nothing
+       moved until core reset.
+     - high
+     - Once any ``tile_count`` bit is set, no check holds a port or a walker.
+       The interface states that a missing tile can stop every partition's
+       results until core reset.
+     - tile_count (missing tile with the other lane's port ahead)
+   * - D2
+     - A missing or partial tile in the last strip sent stopped the engine
+       before the strip's results left, so the driver, which read ``CHECK``
+       only after each strip's results, never read it.
+     - high
+     - The driver also reads ``CHECK`` when a strip's results are overdue
+       (*GEMV Engine Interface*, section 11.4). The flag is set before the
+       stop, since the walker's descriptor passes the lane's count first.
+     - tile_count (missing tile in the last strip, read on a time-out)
+   * - D3
+     - A second short vector in the same buffer set ``vector_short`` again
+       before the driver's clear of the first one arrived, and the clear hid
+       it.
+     - medium
+     - While ``vector_short[n]`` is set, the loader does not fill buffer n
+       again, so every strip that sets the bit used one vector.
+     - vector_length (a second vector waits for the clear)
+   * - D4
+     - The interface said a ``CHECK`` read after a fabric reset shows the
+       flags as before it, though the core runs on and can set one during
+       the reset. A ``CHECK`` clear cut by a fabric reset was not described.
+     - low
+     - Both outcomes stated in *GEMV Engine Interface*, sections 9 and 11.3.
+     - tile_count (``CHECK`` across a fabric reset)
 
 
 3 Covering Runs

@@ -327,45 +327,30 @@ dont_touch, so no repair has resized, moved or removed one.
 ``make check-spares`` reports them by kind and region, with the largest
 distance from a register to a cluster.
 
-Release 1.3 made the first metal-only fix, on the top, with 16 spares of
-release 1.2's top (specification, section 7.1, gives the fix). It was made
-as follows, and a later fix takes the same steps:
+Release 1.3 made the first metal-only fix, on the top, with 19 spares of
+release 1.2's top. Its flow, in release 1.3's commit ``d3ee606`` (``make
+base``, ``make metal-top``), took these steps, and a later fix takes the same:
 
-* Release 1.2 is rebuilt from its commit at its thread count (``make
-  base``, ``flow/base_build.sh``). The rebuild is release 1.2's layout byte
-  for byte: the routed DEF, netlist and parasitics of both levels have the
-  checksums of the release run.
-* The fix is a flow stage on the rebuilt routed top (``make metal-top``,
-  ``flow/eco_metal.tcl``). It names the logic that it joins by instance and
-  pin, and checks each cell's master, so that it stops on any other netlist.
-  For each gate of the fix it takes the free spare of the kind nearest to
-  the logic that the gate serves, and a flop only from a cluster on the
-  clock of the registers that it joins. It cuts the spare's inputs from the
-  tie net and joins them to the logic, joins the output to its loads, and
-  cuts each net that the fix replaces from those loads. The wires of every
-  net whose pins changed are destroyed, and an incremental global route and
-  a detailed route join them again. No placement or repair runs, and no
-  cell is added, moved, resized or removed. The stage lists each spare with
-  its kind, place and distance to the logic, and each pin that changed net
-  (``8_metal.changes.rpt``), and the slack at the registers that the fix
-  feeds before and after it, in every mode and corner
-  (``8_metal.paths.rpt``).
-* The finish stage then writes the database, the netlist and the
-  parasitics, and the GDS and views follow as after any build.
-* The base layers stay: diffusion, poly, the contacts to them, and M1, where
-  the cells' pins and rails are drawn. Every cell keeps its place and its
-  master. The vias and the signal wires of M2 to M7 change where the router
-  needs them. M8 and M9 (the top's supply straps) are not touched.
-* The sign-off command's ``frozen`` check compares the top with release
-  1.2's routed top, keeping placement, base layers, pins, outline and ports.
-  Its ``equiv`` check compares the changed top with the netlist synthesized
-  from the new RTL, and ``rtl`` with the RTL itself.
-* A fix inside a partition changes the partition and every copy of it at
-  once, since the top places four copies of one layout. Release 1.3 leaves
-  the partition as it is: its netlist is compared with release 1.2's by
-  the ``frozen`` check, and its routed DEF, netlist and LEF byte for byte by
-  ``make check-unchanged``, since the ``frozen`` check refuses a start that
-  equals the final layout.
+* Release 1.2 was rebuilt from its commit at its thread count, byte for
+  byte the layout of its release run.
+* The fix was a flow stage on the rebuilt routed top. It named the logic
+  that it joined by instance and pin and checked each cell's master. For
+  each gate it took the free spare of its kind nearest to the logic, and a
+  flop only from a cluster on the clock of the registers that it joined. It
+  cut the spare's inputs from the tie net, joined them and the output to the
+  logic, destroyed the wires of every net whose pins changed, and routed
+  them again. No cell was added, moved, resized or removed.
+* The base layers stayed: diffusion, poly, the contacts and M1. The vias and
+  the signal wires of M2 to M7 changed where the router needed them, and M8
+  and M9 were not touched.
+* The sign-off command's ``frozen`` check compared the top with release
+  1.2's routed top, and ``equiv`` and ``rtl`` compared it with the new RTL.
 
-The spare flops that a fix uses hold state outside the scan chains, so each
-is a loss of test coverage: release 1.3 uses two.
+A fix inside a partition changes every copy of it at once, since the top
+places four copies of one layout. The spare flops that a fix uses hold state
+outside the scan chains, so each is a loss of test coverage, two flops in
+release 1.3.
+
+Release 2.0 is a revision on all layers. Its RTL holds release 1.3's fix,
+which synthesis builds like the rest, so the commit count's flops are on the
+scan chains, and every spare cluster of both levels is full again.

@@ -236,8 +236,9 @@ moves to the other buffer. A buffer is free when all four walkers have left it.
 ~~~~~~~~~~~~~
 
 Each partition has its own walker, and a sparse partition does not wait for a
-dense one within a strip. A walker starts a strip when its next half is ready
-and its vector buffer is ready. With ncols = ceil(L/16) it reads the masks of
+dense one within a strip. A walker starts a strip when its next half is ready,
+its vector buffer is ready and the tile count check does not hold it (section
+2.3.6). With ncols = ceil(L/16) it reads the masks of
 columns 0 to ncols-1 and ignores the rest. For each column with a non-zero mask
 it reads vector word c, zeroes the elements at or beyond L (which can only lie
 in the last column), and sends the mask and the x slice as a descriptor. After
@@ -276,6 +277,31 @@ and core clocks:
 
 A new request starts only after the acknowledge has been seen low. The register
 map and every response are given in *GEMV Engine Interface*, section 8.
+
+2.3.6 Stream checks
+~~~~~~~~~~~~~~~~~~~
+
+Two checks at the top flag streams that disagree with the index or the
+commits (*GEMV Engine Interface*, section 11). Both sit where the information
+is, so the partition is unchanged.
+
+* The tile count check has one unit for each partition. It counts the
+  lane's present beats between the port's ``tlast`` beats from the port
+  register, and the live mask bits of the walker's descriptors, one edge
+  late so that the vector arbiter's grant path does not reach it. Each unit
+  keeps one finished strip of the side that is ahead and parks a second in
+  that side's own counter, then holds the port's ``tready`` or the walker's
+  next strip start. The lane count is 14 bits of beats, saturating, and the
+  walker count 11 bits of tiles.
+* The vector length check keeps the index of the last beat of each vector
+  buffer (8 bits each). A walker compares its strip's last column with it at
+  the strip start.
+
+The flags are read and cleared through the register handshake, as
+``CHECK``. Together the checks take 211 flops at the top (184 for the tile
+count units, 18 for the vector length check and 9 for the register path and
+the registered ``tlast``), against an estimate of about 120, and the top's
+synthesized netlist grows from 17,014 to 18,488 cells.
 
 3 Memories and BIST
 ===================

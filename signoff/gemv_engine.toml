@@ -122,7 +122,7 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 # The handshake fields come before the request, whose name they share
 [[crossing]]
 scheme = "qualified"
-from   = ["*u_ahb_slave.request_register*", "*u_ahb_slave.request_start*", "*u_core_handshake.response*"]
+from   = ["*u_ahb_slave.request_register*", "*u_ahb_slave.request_start*", "*u_ahb_slave.request_clear*", "*u_core_handshake.response*"]
 modes  = ["func"]
 reason = "handshake fields, held from the request until the synchronized acknowledge is seen"
 
