@@ -209,8 +209,10 @@ The table lists each finding, its fix and the run or check that covers it.
        an estimate of about 100, since each partition keeps two finished
        strips and both running counts at full width. A mask that disagrees
        only in which bits are live is not seen.
-     - tile_count (72 cases), and every other run reads ``CHECK`` as 0 at
-       its end
+     - tile_count (36 fault cases: extra tile, missing tile and mask count on
+       each lane, in the first, a middle and the last strip, at both
+       densities; 4 partial tiles; 2 wait cases), and every functional run
+       reads ``CHECK`` as 0 at each idle check and at its end
    * - F4
      - A vector shorter than ceil(L/16) beats, which *GEMV Engine
        Interface*, section 4, leaves undefined, gives results from stale
@@ -220,7 +222,8 @@ The table lists each finding, its fix and the run or check that covers it.
        its strip's last column with it at the strip's start and sets
        ``CHECK.vector_short[n]``. Release 2.0, 18 flops against an estimate
        of about 19.
-     - vector_length
+     - vector_length (one beat short, many beats short, the shortest legal
+       vectors, 256 and 258 beats, clears, outcomes)
    * - D1
      - With the check holding a port at two strips ahead, a missing tile on
        lane 0 stopped partition 0, the merge then stopped partition 1's
@@ -282,4 +285,13 @@ index_busy        index writes and a commit to a busy half, a commit right
                   behind its words, and ``STATUS`` read right after a commit
 bist              BIST started in mid-strip and when idle
 prefetch          rings filled before x and the index arrive
+tile_count        extra, missing and partial tiles and disagreeing masks on each
+                  lane, and the two wait rules of the tile count check
+vector_length     short and legal vectors, clears, and the checks' outcomes at
+                  resets and BIST
 ================  ==================================================================
+
+The bench runs at most twelve runs, so core_reset and fabric_reset share
+one run, as do index_busy and bist. Each test of a run starts from a fresh
+reset of both domains. Every functional run reads ``CHECK`` at each idle
+check and at its end and fails unless it reads 0.

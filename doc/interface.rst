@@ -632,6 +632,8 @@ BIST                                        BIST starts only while the engine is
                                             counts through the run, so a strip that a port ended before the
                                             run is paired with the first strip committed after it. The flags
                                             stay as they are.
+Extra tile with no later strip              The tile stays in the partition's ring, so the engine is not idle
+                                            (section 8.3) and BIST cannot start until core reset.
 Core reset alone, in mid-strip              ``CHECK`` and every count are cleared. The weight sender restarts
                                             with the strip of the first new commit (section 10), which is the
                                             first strip paired.
@@ -659,7 +661,9 @@ tiles on one lane takes about 9.1 us, and its 128 result beats follow within
 about 0.3 us. The driver acts on a flag as follows.
 
 #. ``tile_count[p]`` set: the first flagged strip is one of those decided
-   since the last read that showed the bit clear. Discard partition p's rows
+   since the last read that showed the bit clear, or a later one, since a
+   later strip can be paired while an earlier one's results still wait.
+   Discard partition p's rows
    of those strips and of every later one. Apply a core reset, load the vector
    and index again, and commit again from the oldest of those strips. The
    weight sender restarts with that strip (section 10).
