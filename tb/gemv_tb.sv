@@ -2357,11 +2357,13 @@ module gemv_tb;
     FAULT_EXTRA_TILE,
     FAULT_MISSING_TILE,
     FAULT_MASK_COUNT,
-    FAULT_PARTIAL_TILE
+    FAULT_PARTIAL_TILE,
+    FAULT_CUT_LANE
   } lane_fault_t;
 
   localparam int CASE_STRIPS  = 3;
   localparam int CASE_LENGTH  = 32;
+  localparam int CUT_LENGTH   = 256;
   localparam int STALL_CYCLES = 200;
   localparam int HOLD_CYCLES  = 150;
   localparam int WAIT_LIMIT   = 3000;
@@ -2380,6 +2382,7 @@ module gemv_tb;
       FAULT_EXTRA_TILE:   return "extra tile";
       FAULT_MISSING_TILE: return "missing tile";
       FAULT_MASK_COUNT:   return "mask count";
+      FAULT_CUT_LANE:     return "lane cut after its first tile";
       default:            return "partial tile";
     endcase
   endfunction
@@ -2530,6 +2533,9 @@ module gemv_tb;
           tile = $urandom_range(tiles - 1);
           lanes[p].delete(8 * tile + $urandom_range(7));
         end
+        FAULT_CUT_LANE: begin
+          lanes[p] = lanes[p][0:7];
+        end
         default: begin
         end
       endcase
@@ -2562,13 +2568,15 @@ module gemv_tb;
   endfunction
 
   function automatic bit stalls_partition(lane_fault_t kind, bit dense);
-    return kind == FAULT_MISSING_TILE || kind == FAULT_PARTIAL_TILE || (kind == FAULT_MASK_COUNT && !dense);
+    return kind == FAULT_MISSING_TILE || kind == FAULT_PARTIAL_TILE || kind == FAULT_CUT_LANE
+        || (kind == FAULT_MASK_COUNT && !dense);
   endfunction
 
   // Waits until the case's strips up to a count are decided as the driver
   // sees it: the last result beat has left and both ports took the strip's
-  // tlast. Returns stalled when nothing moves for STALL_CYCLES.
-  task automatic wait_decided(int checked, int port_strips[2], output bit stalled);
+  // tlast. Returns stalled when nothing moves for STALL_CYCLES. Without
+  // loader_moves, a loader that waits for a half is not taken as a move.
+  task automatic wait_decided(int checked, int port_strips[2], output bit stalled, input bit loader_moves = 1);
     longint last_move;
     longint moves;
     longint seen;
@@ -2578,7 +2586,7 @@ module gemv_tb;
     while (strips_checked < checked || weight_strips[0] < port_strips[0] || weight_strips[1] < port_strips[1]) begin
       @(posedge core_clk);
       moves = results_received + weight_beats[0] + weight_beats[1] + commits_done + vectors_accepted;
-      if (moves != seen || loader_busy || job_queue.size() > 0) begin
+      if (moves != seen || (loader_moves && (loader_busy || job_queue.size() > 0))) begin
         seen      = moves;
         last_move = core_cycle;
       end else if (core_cycle - last_move > STALL_CYCLES) begin
@@ -2598,8 +2606,11 @@ module gemv_tb;
   // faulty strip and later are not compared, and the other rows are. The
   // driver's recovery follows: core reset, CHECK read as the first access,
   // and the strips from the oldest one decided since the last clear read
-  // sent again.
-  task automatic run_fault_case(lane_fault_t kind, int part, int position, bit dense);
+  // sent again. With fabric_reset the faulty strip's beats are sent while
+  // the fabric reset is asserted, and CHECK is read as the first access
+  // after it.
+  task automatic run_fault_case(lane_fault_t kind, int part, int position, bit dense, int length = CASE_LENGTH,
+                                bit fabric_reset = 0);
     gemv_vector   vector;
     gemv_strip    strips [CASE_STRIPS];
     gemv_strip    view;
@@ -2623,13 +2634,19 @@ module gemv_tb;
 
     name    = $sformatf("%s on %s, %s, %s density", fault_name(kind), lane_name(part), position_name(position),
                         dense ? string'("high") : string'("low"));
+    if (kind == FAULT_CUT_LANE) begin
+      name = $sformatf("finding D2, %s, length %0d, read on a time-out", name, length);
+    end
+    if (fabric_reset) begin
+      name = $sformatf("finding D4, %s, beats sent during a fabric reset", name);
+    end
     problem = "";
     others  = ~(32'd1 << part);
 
-    vector = new(CASE_LENGTH);
+    vector = new(length);
     queue_vector_buffer(vector);
     for (int s = 0; s < CASE_STRIPS; s++) begin
-      strips[s] = new_strip(vector, CASE_LENGTH, s == CASE_STRIPS - 1, dense ? 100 : 15);
+      strips[s] = new_strip(vector, length, s == CASE_STRIPS - 1, dense ? 100 : 15);
       view      = strips[s];
       if (s == position) begin
         if (!dense) begin
@@ -2656,7 +2673,38 @@ module gemv_tb;
         if (flags != CHECK_ERROR && flags !== '0) begin
           note(problem, $sformatf("CHECK %s before any beat of the faulty strip", flags_text(flags)));
         end
-        queue_faulty_weights(strips[s], 4'(1 << part), kind);
+        if (fabric_reset) begin
+          // every commit taken first, so that the reset cuts none
+          wait_loader();
+          @(negedge fabric_clk);
+          #(FABRIC_PERIOD / 2.0 - 0.1);
+          fabric_rst_n = 1'b0;
+          queue_faulty_weights(strips[s], 4'(1 << part), kind);
+          limit = core_cycle + WAIT_LIMIT;
+          while ((weight_strips[0] < base_strips[0] + CASE_STRIPS || weight_strips[1] < base_strips[1] + CASE_STRIPS)
+                 && core_cycle < limit) begin
+            @(posedge core_clk);
+          end
+          wait_core_cycles(8);
+          @(posedge fabric_clk);
+          #0.1;
+          fabric_rst_n = 1'b1;
+          if (weight_strips[0] < base_strips[0] + CASE_STRIPS || weight_strips[1] < base_strips[1] + CASE_STRIPS) begin
+            note(problem, "the faulty strip's tlast not taken during the fabric reset");
+          end
+          wait_fabric_open();
+          read_flags(flags, problem);
+          if (fabric_first_access_edge != FABRIC_FIRST_EDGE) begin
+            note(problem, $sformatf("CHECK read sampled at fabric edge %0d after the reset, expected %0d",
+                                    fabric_first_access_edge, FABRIC_FIRST_EDGE));
+          end
+          if (flags != CHECK_ERROR && flags !== 32'(1 << part)) begin
+            note(problem, $sformatf("CHECK %s as the first access after the fabric reset, expected %h",
+                                    flags_text(flags), 32'(1 << part)));
+          end
+        end else begin
+          queue_faulty_weights(strips[s], 4'(1 << part), kind);
+        end
       end else begin
         queue_weights(strips[s]);
       end
@@ -2867,14 +2915,132 @@ module gemv_tb;
                 $sformatf("%0d strips ended before w0 sent its beats, CHECK %s at the end", ended, flags_text(flags)), problem);
   endtask
 
+  // Finding D1. Partition 0 stops on a missing tile in the first strip,
+  // and the result merge stops behind it. Partition 1 then stops at a strip
+  // end with its results waiting, walker 1 stays inside a later strip, and
+  // w0 would be held at two strips ahead of walker 1 with partition 0's
+  // next tiles, in the last strip, behind the hold. Once tile_count[0] is
+  // set, w0 must take every beat, and the results stop again in the last
+  // strip, where partition 0 is short of a tile.
+  task automatic run_release_case();
+    localparam int STRIPS = 6;
+    gemv_vector   vector;
+    gemv_strip    strips [STRIPS];
+    logic [31:0]  flags;
+    logic [31:0]  last_flags;
+    int           base_checked;
+    int           port_strips [2];
+    int           left [2];
+    bit           stalled;
+    string        name;
+    string        problem;
+    string        ending;
+    result_beat_t head;
+
+    name    = "finding D1, missing tile on lane 0 of w0 (partition 0) with w0 two strips ahead of walker 1";
+    problem = "";
+    vector  = new(CUT_LENGTH);
+    queue_vector_buffer(vector);
+    for (int s = 0; s < STRIPS; s++) begin
+      strips[s] = new_strip(vector, CUT_LENGTH, s == STRIPS - 1, 10);
+      if (s == 0 || s == STRIPS - 1) begin
+        strips[s].fill_count(0, 6);
+      end else begin
+        strips[s].fill(0, 0);
+      end
+
+      // eight live columns, more than the descriptor credits cover
+      if (s > 0) begin
+        strips[s].fill(1, 0);
+        for (int c = 0; c < 8; c++) begin
+          strips[s].mask[1][c][$urandom_range(3)] = 1'b1;
+        end
+      end
+      void'(queue_index(strips[s]));
+      queue_results(strips[s], 4'b0001);
+    end
+    base_checked   = strips_checked;
+    port_strips[0] = weight_strips[0] + STRIPS;
+    port_strips[1] = weight_strips[1] + STRIPS;
+    queue_faulty_weights(strips[0], 4'b0001, FAULT_MISSING_TILE);
+    for (int s = 1; s < STRIPS; s++) begin
+      queue_weights(strips[s]);
+    end
+
+    // CHECK once the results are overdue. Released lanes run more than two
+    // strips ahead of their walkers, which the interface leaves without a
+    // stated outcome for their own bits, so tile_count[3:1] is not judged.
+    wait_decided(base_checked + STRIPS, port_strips, stalled, 0);
+    read_flags(flags, problem);
+    last_flags = flags;
+    if (flags != CHECK_ERROR && (flags[0] !== 1'b1 || flags[31:4] !== '0)) begin
+      note(problem, $sformatf("CHECK %s with the results stopped, expected tile_count[0] alone of bit 0 and up from 4",
+                              flags_text(flags)));
+    end
+    left[0] = weight_queue[0].size();
+    left[1] = weight_queue[1].size();
+    if (left[0] > 0 || left[1] > 0) begin
+      note(problem, $sformatf("w0 and w1 stopped with %0d and %0d beats left after tile_count[0] was set",
+                              left[0], left[1]));
+    end
+    ending = "every result beat";
+    if (!stalled) begin
+      note(problem, "the results did not stop in the last strip");
+    end else if (expected_queue.size() == 0) begin
+      ending = "every result beat, and a port's tlast missing";
+      note(problem, ending);
+    end else begin
+      head   = expected_queue[0];
+      ending = $sformatf("results stopped at strip %0d beat %0d", head.strip, head.beat);
+      if (head.strip != strips[STRIPS - 1].id || head.beat != 0) begin
+        note(problem, $sformatf("%s, expected at strip %0d beat 0", ending, strips[STRIPS - 1].id));
+      end
+    end
+
+    // A stuck engine leaves the loader waiting for a half, which would
+    // commit a stale strip after a core reset, so the run ends here.
+    if (left[0] > 0 || left[1] > 0) begin
+      report_case("tile count", name,
+                  $sformatf("CHECK %s, %0d and %0d beats left on w0 and w1, %s",
+                            flags_text(last_flags), left[0], left[1], ending),
+                  problem);
+      return;
+    end
+
+    // recovery
+    pulse_core_reset(14);
+    next_buffer = 0;
+    expect_flags_after_core_reset(problem);
+    agent_run(AGENT_CORE_SIDE);
+    queue_vector_buffer(vector);
+    for (int s = 0; s < STRIPS; s++) begin
+      strips[s].half = next_half;
+      next_half ^= 1;
+      queue_strip(strips[s]);
+    end
+    agent_run(AGENT_IDLE);
+    read_flags(flags, problem);
+    if (flags != CHECK_ERROR && flags !== '0) begin
+      note(problem, $sformatf("CHECK %s after the strips were sent again", flags_text(flags)));
+    end
+    report_case("tile count", name,
+                $sformatf("CHECK %s before the core reset, %0d and %0d beats left on w0 and w1, %s",
+                          flags_text(last_flags), left[0], left[1], ending),
+                problem);
+  endtask
+
   // Each fault kind on each lane and in each strip position of a vector,
   // with the density alternating so that every pair of kind, lane,
   // position and density meets. A partial tile runs once on each lane.
+  // A lane cut in a long strip and a flag raised during a fabric reset
+  // follow.
   typedef struct {
     lane_fault_t kind;
     int          part;
     int          position;
     bit          dense;
+    int          length;
+    bit          fabric_reset;
   } fault_case_t;
 
   task automatic run_tile_count();
@@ -2889,18 +3055,29 @@ module gemv_tb;
     for (int kind = FAULT_EXTRA_TILE; kind <= FAULT_MASK_COUNT; kind++) begin
       for (int part = 0; part < PARTS; part++) begin
         for (int position = 0; position < CASE_STRIPS; position++) begin
-          cases.push_back('{lane_fault_t'(kind), part, position, 1'((kind + part + position) % 2)});
+          cases.push_back('{lane_fault_t'(kind), part, position, 1'((kind + part + position) % 2), CASE_LENGTH, 0});
         end
       end
     end
     for (int part = 0; part < PARTS; part++) begin
-      cases.push_back('{FAULT_PARTIAL_TILE, part, part % CASE_STRIPS, 1'(part % 2)});
+      cases.push_back('{FAULT_PARTIAL_TILE, part, part % CASE_STRIPS, 1'(part % 2), CASE_LENGTH, 0});
     end
+
+    // Findings D2 and D4. The cut lane leaves its partition short of 63
+    // tiles with 15 live columns still to send, more than the descriptor
+    // credits cover, so its walker cannot end the strip. The extra tile
+    // comes in a strip without live tiles for its partition, so the flag
+    // rises on the beat, while the fabric reset is asserted.
+    cases.push_back('{FAULT_CUT_LANE, 0, CASE_STRIPS - 1, 1'b1, CUT_LENGTH, 0});
+    cases.push_back('{FAULT_CUT_LANE, 3, CASE_STRIPS - 1, 1'b1, CUT_LENGTH, 0});
+    cases.push_back('{FAULT_EXTRA_TILE, 3, CASE_STRIPS - 1, 1'b0, CASE_LENGTH, 1});
 
     // one call, so that the build expands the case once
     foreach (cases[c]) begin
-      run_fault_case(cases[c].kind, cases[c].part, cases[c].position, cases[c].dense);
+      run_fault_case(cases[c].kind, cases[c].part, cases[c].position, cases[c].dense, cases[c].length,
+                     cases[c].fabric_reset);
     end
+    run_release_case();
     fail_wrong_cases();
   endtask
 
@@ -3075,6 +3252,75 @@ module gemv_tb;
     end
   endtask
 
+  // Finding D3. A short vector flags its buffer, and the other buffer loads
+  // and runs a strip. The next vector, bound for the flagged buffer, must
+  // wait with vec_tready 0 while the bit is set, although every walker has
+  // left that buffer, then load once the bit is cleared.
+  task automatic run_short_hold();
+    gemv_vector  vectors [3];
+    gemv_strip   strip;
+    logic [31:0] flags;
+    logic [31:0] bit_flag;
+    int          buffer;
+    int          base_vectors;
+    int          ready_cycles;
+    int          waited;
+    longint      limit;
+    string       problem;
+
+    problem    = "";
+    buffer     = next_buffer;
+    bit_flag   = 32'h10 << buffer;
+    vectors[0] = new(64, 2);
+    vectors[1] = new(48);
+    vectors[2] = new(64);
+    queue_vector_buffer(vectors[0]);
+    strip = new_strip(vectors[0], 64, 1, 60);
+    void'(queue_index(strip));
+    queue_results(strip, 4'hF);
+    queue_weights(strip);
+    queue_vector_buffer(vectors[1]);
+    strip = new_strip(vectors[1], 48, 1, 60);
+    queue_strip(strip);
+    agent_run(AGENT_IDLE);
+    expect_flags(bit_flag, "after the short strip and a strip on the other buffer", problem, flags);
+
+    // held while the bit is set
+    base_vectors = vectors_accepted;
+    queue_vector_buffer(vectors[2]);
+    ready_cycles = 0;
+    repeat (HOLD_CYCLES) begin
+      @(posedge core_clk);
+      if (vec_tready === 1'b1) begin
+        ready_cycles++;
+      end
+    end
+    if (ready_cycles > 0 || vector_queue.size() != vectors[2].beats) begin
+      note(problem, $sformatf("vec_tready 1 in %0d of %0d cycles and %0d beats taken with vector_short[%0d] set",
+                              ready_cycles, HOLD_CYCLES, vectors[2].beats - vector_queue.size(), buffer));
+    end
+
+    // loaded after the clear
+    write_flags(bit_flag, problem);
+    limit = core_cycle + WAIT_LIMIT;
+    while (vectors_accepted == base_vectors && core_cycle < limit) begin
+      @(posedge core_clk);
+    end
+    waited = (vectors_accepted == base_vectors) ? -1 : int'(core_cycle - (limit - WAIT_LIMIT));
+    if (waited < 0) begin
+      note(problem, $sformatf("the vector for buffer %0d not loaded within %0d cycles of the clear", buffer, WAIT_LIMIT));
+    end else begin
+      strip = new_strip(vectors[2], 64, 1, 60);
+      queue_strip(strip);
+      agent_run(AGENT_IDLE);
+    end
+    expect_flags(32'h0, "after the strip on the vector loaded after the clear", problem, flags);
+    report_case("vector length", $sformatf("finding D3, vector for flagged buffer %0d held until the clear", buffer),
+                $sformatf("vec_tready 0 for %0d cycles with a beat offered, vector loaded %0d cycles after the clear was sent, CHECK %s",
+                          HOLD_CYCLES - ready_cycles, waited, flags_text(flags)),
+                problem);
+  endtask
+
   // ==========================================================================
   // Outcomes where the checks meet other events
   // ==========================================================================
@@ -3231,6 +3477,7 @@ module gemv_tb;
     expected_flags       = '0;
     run_vector_cases();
     run_check_outcomes();
+    run_short_hold();
     fail_wrong_cases();
   endtask
 
