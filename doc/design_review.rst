@@ -234,7 +234,8 @@ The table lists each finding, its fix and the run or check that covers it.
      - Once any ``tile_count`` bit is set, no check holds a port or a walker.
        The interface states that a missing tile can stop every partition's
        results until core reset.
-     - tile_count (missing tile with the other lane's port ahead)
+     - tile_count (missing tile on lane 0 of ``w0`` with the port two
+       strips ahead of walker 1, every beat taken after the flag)
    * - D2
      - A missing or partial tile in the last strip sent stopped the engine
        before the strip's results left, so the driver, which read ``CHECK``
@@ -243,7 +244,8 @@ The table lists each finding, its fix and the run or check that covers it.
      - The driver also reads ``CHECK`` when a strip's results are overdue
        (*GEMV Engine Interface*, section 11.4). The flag is set before the
        stop, since the walker's descriptor passes the lane's count first.
-     - tile_count (missing tile in the last strip, read on a time-out)
+     - tile_count (a lane cut after its first tile in the last strip, with
+       15 live columns left, read on a time-out)
    * - D3
      - A second short vector in the same buffer set ``vector_short`` again
        before the driver's clear of the first one arrived, and the clear hid
@@ -258,7 +260,8 @@ The table lists each finding, its fix and the run or check that covers it.
        the reset. A ``CHECK`` clear cut by a fabric reset was not described.
      - low
      - Both outcomes stated in *GEMV Engine Interface*, sections 9 and 11.3.
-     - tile_count (``CHECK`` across a fabric reset)
+     - tile_count (an extra tile sent during a fabric reset, ``CHECK`` read
+       as the first access after it)
 
 
 3 Covering Runs
