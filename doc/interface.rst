@@ -583,9 +583,12 @@ further strip until the port ends the older one. On legal streams neither
 wait can last, since the side that is behind needs nothing from the side that
 is ahead.
 
-Once any ``tile_count`` bit is set, the check no longer pairs partition p's
-strips, and it no longer holds any port or walker, until core reset. A
-flagged stream cannot then hold a healthy lane behind it. The partition takes
+Once any ``tile_count`` bit is set, the check no longer pairs the strips of
+any partition and no longer holds any port or walker, until core reset. A
+flagged stream cannot then hold a healthy lane behind it, and a lane that
+runs ahead unpaired is not flagged. An error on another lane after the first
+flag is not flagged either, and the core reset that the driver applies
+(section 11.4) starts the pairing again. The partition takes
 its tiles in ring order, so one extra or missing tile shifts every later strip
 of that partition. Its rows of the flagged strip and of every later strip
 (result beats 32p to 32p+31) are not valid.
@@ -593,8 +596,11 @@ of that partition. Its rows of the flagged strip and of every later strip
 A missing or partial tile can stop the engine until core reset. The partition
 waits for a tile that does not come, and the result merge, which takes the
 partitions' beats in order, then stops the results of every partition. The
-flag is set before that stop, because the walker sends the descriptor that
-passes the lane's count before the partition runs out of tiles.
+flag is set before that stop. Where the lane is short by a few tiles, the
+walker still ends the strip and the counts differ there. Where it is short
+by more tiles than the walker's descriptor credits cover, the walker cannot
+end the strip, and the descriptor that passes the lane's count sets the
+flag.
 
 11.2 Vector length
 ------------------

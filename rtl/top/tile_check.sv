@@ -151,7 +151,8 @@ module tile_check (
     end
   end
 
-  // A flagged lane is no longer paired
+  // Once any lane is flagged no lane is paired, since the ports and walkers
+  // are no longer held and can run further ahead than the record covers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_beats    <= '0;
@@ -162,7 +163,7 @@ module tile_check (
       record_valid  <= 1'b0;
       record_port   <= 1'b0;
       error         <= 1'b0;
-    end else if (!error) begin
+    end else if (!release_holds) begin
       port_beats    <= port_beats_next;
       port_parked   <= port_parked_next;
       walker_tiles  <= walker_tiles_next;
