@@ -2967,14 +2967,14 @@ module gemv_tb;
       queue_weights(strips[s]);
     end
 
-    // CHECK once the results are overdue. Released lanes run more than two
-    // strips ahead of their walkers, which the interface leaves without a
-    // stated outcome for their own bits, so tile_count[3:1] is not judged.
+    // CHECK once the results are overdue. The check pairs no strips after
+    // the first flag, so the released lanes that run ahead of their walkers
+    // raise no flag of their own.
     wait_decided(base_checked + STRIPS, port_strips, stalled, 0);
     read_flags(flags, problem);
     last_flags = flags;
-    if (flags != CHECK_ERROR && (flags[0] !== 1'b1 || flags[31:4] !== '0)) begin
-      note(problem, $sformatf("CHECK %s with the results stopped, expected tile_count[0] alone of bit 0 and up from 4",
+    if (flags != CHECK_ERROR && flags !== 32'h0000_0001) begin
+      note(problem, $sformatf("CHECK %s with the results stopped, expected tile_count[0] alone",
                               flags_text(flags)));
     end
     left[0] = weight_queue[0].size();
