@@ -583,12 +583,13 @@ further strip until the port ends the older one. On legal streams neither
 wait can last, since the side that is behind needs nothing from the side that
 is ahead.
 
-Once any ``tile_count`` bit is set, the check no longer pairs the strips of
-any partition and no longer holds any port or walker, until core reset. A
-flagged stream cannot then hold a healthy lane behind it, and a lane that
-runs ahead unpaired is not flagged. An error on another lane after the first
-flag is not flagged either, and the core reset that the driver applies
-(section 11.4) starts the pairing again. The partition takes
+Once any ``tile_count`` bit is set, the check no longer holds any port or
+walker, until core reset, so a flagged stream cannot hold a healthy lane
+behind it. The flagged partition's strips are no longer paired. Each other
+partition's strips are paired as before until its port or its walker
+finishes a third strip ahead of the other side, which the check cannot
+record. From then on that partition is no longer paired, and no flag is set
+for it, until the core reset that the driver applies (section 11.4). The partition takes
 its tiles in ring order, so one extra or missing tile shifts every later strip
 of that partition. Its rows of the flagged strip and of every later strip
 (result beats 32p to 32p+31) are not valid.

@@ -32,6 +32,8 @@ module tile_check (
   logic                  record_valid;
   logic                  record_port;
   logic                  hold;
+  logic                  lost;
+  logic                  overrun;
 
   logic [BEAT_WIDTH-1:0] port_now;
   logic [TILE_WIDTH-1:0] port_tiles;
@@ -151,8 +153,11 @@ module tile_check (
     end
   end
 
-  // Once any lane is flagged no lane is paired, since the ports and walkers
-  // are no longer held and can run further ahead than the record covers.
+  // Once any lane is flagged, ports and walkers are no longer held and can
+  // run further ahead than the record covers. A lane that does so stops
+  // pairing without a flag until core reset.
+  assign overrun = release_holds & ((port_end & port_parked) | (walker_end & walker_parked));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_beats    <= '0;
@@ -163,7 +168,10 @@ module tile_check (
       record_valid  <= 1'b0;
       record_port   <= 1'b0;
       error         <= 1'b0;
-    end else if (!release_holds) begin
+      lost          <= 1'b0;
+    end else if (overrun) begin
+      lost <= 1'b1;
+    end else if (!error & !lost) begin
       port_beats    <= port_beats_next;
       port_parked   <= port_parked_next;
       walker_tiles  <= walker_tiles_next;
