@@ -172,8 +172,8 @@ reason = "the top segment is stitched ahead of each first lockup latch, which th
 # Faults
 # ----------------------------------------------------------------------------
 
-# The logic of release 1.3's metal fix, each undone or broken in the RTL:
-# the bench's STATUS and fabric-reset cases must fail on each.
+# The logic of release 1.3's fix, each undone or broken in the RTL: the
+# bench's STATUS and fabric-reset cases must fail on each.
 [[fault]]
 patch = "tests/faults/request_no_wait.patch"
 fails = "bench"
@@ -184,4 +184,27 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/count_swapped.patch"
+fails = "bench"
+
+# The logic of release 2.0's stream checks, each broken in the RTL: the
+# tile_count and vector_length runs (and for some, every run's final CHECK
+# read) must fail on each.
+[[fault]]
+patch = "tests/faults/tile_no_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tile_hold_off.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_off.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_at_equal.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_not_cleared.patch"
 fails = "bench"
