@@ -154,13 +154,13 @@ VIEW_INPUTS  := $(PART_DIR)/$(VIEW_STAGE).def $(PART_SDC) $(SDC_COMMON) $(FLOW_C
 
 abstract: $(VIEW_SOURCE)
 	$(STAGE) $(PART_DIR)/.abstract_slow.stamp $(PART_DIR)/abstract_slow.log \
-	  "$(VIEW_INPUTS)" "$(PART_DIR)/$(PART).lef $(PART_DIR)/$(PART)_slow.lib" \
+	  "$(VIEW_INPUTS)" "$(PART_DIR)/$(PART).lef $(PART_DIR)/$(PART)_slow.lib $(PART_DIR)/$(PART)_slow.insertion" \
 	  $(part_env) CORNER=slow VIEW_STAGE=$(VIEW_STAGE) BLOCK_VIEWS=1 $(PNR_RUN) flow/abstract.tcl
 	$(STAGE) $(PART_DIR)/.abstract_typical.stamp $(PART_DIR)/abstract_typical.log \
-	  "$(VIEW_INPUTS)" "$(PART_DIR)/$(PART)_typical.lib" \
+	  "$(VIEW_INPUTS)" "$(PART_DIR)/$(PART)_typical.lib $(PART_DIR)/$(PART)_typical.insertion" \
 	  $(part_env) CORNER=typical VIEW_STAGE=$(VIEW_STAGE) BLOCK_VIEWS=1 $(PNR_RUN) flow/abstract.tcl
 	$(STAGE) $(PART_DIR)/.abstract_fast.stamp $(PART_DIR)/abstract_fast.log \
-	  "$(VIEW_INPUTS)" "$(PART_DIR)/$(PART)_fast.lib" \
+	  "$(VIEW_INPUTS)" "$(PART_DIR)/$(PART)_fast.lib $(PART_DIR)/$(PART)_fast.insertion" \
 	  $(part_env) CORNER=fast VIEW_STAGE=$(VIEW_STAGE) BLOCK_VIEWS=1 $(PNR_RUN) flow/abstract.tcl
 
 # ----------------------------------------------------------------------------
