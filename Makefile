@@ -348,7 +348,8 @@ views: gds abstract abstract-top handoff-sdc
 
 # Clock insertion of both levels by mode and corner: a report, no check
 insertion:
-	env TIMER="$(PNR_RUN)" STAGE=$(or $(INSERTION_STAGE),final) bash tests/insertion/run_insertion.sh
+	env TIMER="$(PNR_RUN)" STAGE=$(or $(INSERTION_STAGE),final) PARASITICS=$(or $(INSERTION_PARASITICS),estimated) \
+	  bash tests/insertion/run_insertion.sh
 
 # Spare cells of both routed levels, by kind and region, with the largest
 # distance from a register to a cluster
