@@ -168,6 +168,7 @@ abstract: $(VIEW_SOURCE)
 # ----------------------------------------------------------------------------
 top_env  = env LEVEL=$(TOP) RESULTS_DIR=$(TOP_DIR) PART_DIR=$(PART_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC)
 TOP_VIEWS = $(PART_DIR)/$(PART).lef $(PART_DIR)/$(PART)_slow.lib $(PART_DIR)/$(PART)_fast.lib
+TOP_INSERTION = $(PART_DIR)/$(PART)_slow.insertion $(PART_DIR)/$(PART)_fast.insertion
 
 floorplan-top: $(TOP_SYNTH) abstract
 	$(STAGE) $(TOP_DIR)/.1_floorplan.stamp $(TOP_DIR)/1_floorplan.log \
@@ -191,7 +192,7 @@ place-top: gplace-top
 
 cts-top: place-top
 	$(STAGE) $(TOP_DIR)/.5_cts.stamp $(TOP_DIR)/5_cts.log \
-	  "$(TOP_DIR)/4_place.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) $(SCAN_COMMON) $(PART_DIR)/scan_chains.txt flow/$(TOP).cfg.tcl flow/cts.tcl" \
+	  "$(TOP_DIR)/4_place.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(TOP_INSERTION) $(ROUTE_COMMON) $(SCAN_COMMON) $(PART_DIR)/scan_chains.txt flow/$(TOP).cfg.tcl flow/balance_levels.tcl flow/cts.tcl" \
 	  "$(TOP_DIR)/5_cts.odb $(TOP_DIR)/scan_chains.txt" $(top_env) CORNER=both $(PNR_RUN) flow/cts.tcl
 	$(STAGE) $(TOP_DIR)/.bench_chains.stamp $(TOP_DIR)/bench_chains.log \
 	  "$(TOP_DIR)/scan_chains.txt $(PART_DIR)/scan_chains.txt flow/bench_chains.py" "$(TOP_DIR)/scan_chains_bench.txt" \
@@ -209,7 +210,7 @@ route-top: groute-top
 
 eco-top: route-top
 	$(STAGE) $(TOP_DIR)/.7_eco.stamp $(TOP_DIR)/7_eco.log \
-	  "$(TOP_DIR)/7_route.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/eco.tcl" \
+	  "$(TOP_DIR)/7_route.def $(TOP_SDC) $(SDC_COMMON) $(TOP_VIEWS) $(TOP_INSERTION) $(ROUTE_COMMON) flow/$(TOP).cfg.tcl flow/balance_levels.tcl flow/eco.tcl" \
 	  "$(TOP_DIR)/7_eco.odb" $(top_env) CORNER=both $(PNR_RUN) flow/eco.tcl
 
 finish-top: eco-top

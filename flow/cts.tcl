@@ -125,6 +125,11 @@ source [file join [file dirname [info script]] edge_margins.tcl]
 edge_port_margin
 read_modes
 estimate_parasitics -placement
+if {[info exists config(level_muxes)]} {
+  source [file join [file dirname [info script]] balance_levels.tcl]
+  open_levels $results/5_cts_balance_levels.rpt
+  balance_functional
+}
 if {[llength $config(balance_roots)] > 0} {
   source [file join [file dirname [info script]] balance_trees.tcl]
 }

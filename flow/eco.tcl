@@ -26,12 +26,21 @@ report_stage 7_eco_before
 # fillers leave first, so that new cells find room.
 remove_fillers
 set layers [split $config(signal_layers) -]
+set route_args [list -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1]]
+
+# Clock balance of the levels on extracted wires
+if {[info exists config(level_muxes)]} {
+  source [file join [file dirname [info script]] balance_levels.tcl]
+  open_levels $results/7_eco_balance_levels.rpt
+  global_route -start_incremental
+  retune_levels $extract_args $route_args
+}
 repair_routed_timing \
   -setup_margin $config(setup_margin) \
   -hold_margin $config(eco_hold_margin) \
   -extract_args $extract_args \
   -hold_args [list {*}[hold_repair_options] -max_buffer_percent $config(hold_buffers_pct)] \
-  -route_args [list -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1]] \
+  -route_args $route_args \
   -skip_antennas
 
 # Ends that the repair left short of hold get delay cells, routed with

@@ -87,9 +87,24 @@ set config(balance_buffer)    BUFx4_ASAP7_75t_L
 set config(balance_tolerance) 10
 set config(balance_most)      24
 set config(balance_sample)    400
-# Test-mode balance of the partitions' clock muxes against the core's, at SS
+# Test-mode balance of the partitions' clock muxes against the top's
+# registers, at SS and FF
 set config(balance_partition_muxes) {u_clk_part0 u_clk_part1 u_clk_part2 u_clk_part3}
-set config(balance_reference_mux)   u_clk_core
+# Functional balance of the top's registers against the partitions'
+# registers, whose insertion the partition's views carry, at SS and FF.
+# Each partition's branch takes a chain of up to four cells, the top's
+# flops on a partition's branch up to two.
+set config(level_muxes)       {u_clk_core u_clk_fabric u_clk_part0 u_clk_part1 u_clk_part2 u_clk_part3}
+set config(level_core_mux)    u_clk_core
+set config(level_clock)       core_clk
+set config(level_partitions)  {u_part0 u_part1 u_part2 u_part3}
+set config(level_partition_muxes) $config(balance_partition_muxes)
+set config(level_insertion)   $part_dir/gemv_part
+set config(level_delay_cells) {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_L \
+                               BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL HB1xp67_ASAP7_75t_R \
+                               HB2xp67_ASAP7_75t_R}
+set config(level_flop_most)   2
+set config(level_most)        4
 
 # Timing repair
 # Hold margins by need. Every stage aims at 5 ps, the top's ECO at 9 ps.
