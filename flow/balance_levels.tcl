@@ -277,6 +277,58 @@ proc grow_chain {load_pins label measure singles most} {
   return $members
 }
 
+# Driver of a branch
+# The smallest cell of the list delays a branch by some 15 ps at SS and
+# 10 ps at FF, more than some branches need. Where the tree's own buffer
+# ahead of a branch drives nothing else, the retune on the routed layout
+# tries its size among the tree's cells as well, for the steps between.
+# It is left out after the tree: there it moved the hold repair of the
+# input ports enough to take 26 ps of setup off the slowest of them.
+proc size_driver {load_pins label measure} {
+  global config
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set first [lindex $load_pins 0]
+  set iterm [[$block findInst [string range $first 0 [string last / $first]-1]] findITerm [string range $first [string last / $first]+1 end]]
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *${label}_level_* [$driver getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ni $config(clock_buffers)} {
+    return ""
+  }
+  foreach pin [$net getITerms] {
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    if {[$pin isInputSignal] && ![string match *${label}_level_* [[$pin getInst] getName]] && $name ni $load_pins} {
+      return ""
+    }
+  }
+  set original [[$driver getMaster] getName]
+  set best_cell $original
+  set best_error [tcl::mathfunc::max {*}[lmap value [{*}$measure] {expr {abs($value)}}]]
+  foreach cell $config(clock_buffers) {
+    $driver swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    set error [tcl::mathfunc::max {*}[lmap value [{*}$measure] {expr {abs($value)}}]]
+    if {$error < $best_error - 0.05} {
+      set best_cell $cell
+      set best_error $error
+    }
+  }
+  $driver swapMaster [$db findMaster $best_cell]
+  estimate_parasitics -placement
+  return [expr {$best_cell eq $original ? "" : "[$driver getName] $original to $best_cell"}]
+}
+
 # Gaps
 # The top's registers all hang behind the core mux, so their mean moves
 # with its output. A partition's registers stand at its pin's arrival
@@ -529,8 +581,10 @@ proc retune_levels {extract_args route_args} {
         lmap gap [dict get [level_gaps $scenes [list $part]] $part] offset $error {expr {$gap + $offset}}
       }} $scenes $part $error]
       set members [grow_chain $load_pins ${mode}_$part $measure $singles $config(level_most)]
-      level_line [format "%-8s %-12s %-10s %s (estimates' error %s)" $mode $prefix $port \
-        [expr {[llength $members] ? [join $members] : "no cells"}] [join [lmap value $error {format %+.1f $value}]]]
+      set sized [size_driver $load_pins ${mode}_$part $measure]
+      level_line [format "%-8s %-12s %-10s %s%s (estimates' error %s)" $mode $prefix $port \
+        [expr {[llength $members] ? [join $members] : "no cells"}] [expr {$sized ne "" ? ", $sized" : ""}] \
+        [join [lmap value $error {format %+.1f $value}]]]
     }
   }
   foreach part $parts prefix $config(level_partition_muxes) {
