@@ -87,6 +87,10 @@ Beside bank 3 the worst is 0.56 mV on VSS and 0.67 mV on VDD.
 ``runs/gemv_part_ir_before.png`` and ``runs/gemv_part_ir_after.png`` show
 both maps (``flow/ir_map.py``, red at 0.4%).
 
+At the shift load the rebuilt partition draws 5.20 mW (release 1.2:
+5.22 mW), and its worst drop is 0.029% on VDD and 0.027% on VSS (release
+1.2: 0.029% and 0.040%, the VSS worst again at ``clkbuf_leaf_50_clk``).
+
 The partition's timing after the fix (sign-off timing group, 8 checks
 passed) is listed below, worst of each mode, in ps.
 
@@ -98,12 +102,15 @@ shift    +1453.5     +7.7        +1498.1     +6.7
 capture  +1453.5     +7.7        +1498.1     +6.7
 =======  ==========  ==========  ==========  ==========
 
-The router left no marker. The spare report finds 294 spares in 21 full
-clusters of 14, every register within 21.9 um of one.
+The router left no marker, and the sign-off grid, routing and drc checks
+passed on the rebuilt partition. The drc check ran on 38 of the die's 187
+windows, and its unjudged markers fall in the same 12 rules as release
+1.2's (27,908 against 27,706). The spare report finds 294 spares in 21
+full clusters of 14, every register within 21.9 um of one.
 
 What was not run
 ----------------
 
-The shift load, the whole sign-off run of the partition, and the top on
-the new partition were not run. The partition's abstract and the top's IR
+The whole sign-off run of the partition and the top on the new partition
+were not run. The partition's abstract and the top's IR
 drop follow the rebuilt partition and were not measured here.
