@@ -116,13 +116,19 @@ set config(level_most)        4
 # +3 ps of release 1.0). With the ECO at 9 ps on run 16's database the
 # sign-off command read the top's hold at +6.7 ps and flat timing at FF in
 # func +4.0 ps (run 16, third attempt). Flat timing needs more only on the
-# paths of flow/edge_margins.tcl, which get it there.
-set config(setup_margin)      10
+# paths of flow/edge_margins.tcl, which get it there. With the top's
+# registers balanced to the partitions' (flow/balance_levels.tcl), the flat
+# reference at the ports moves by a few ps only, so the input ports keep
+# 4 ps in every mode: 12 ps in func had padded the weight inputs with
+# 300 to 370 ps of hold cells and cost their setup, and 0 in shift left
+# flat hold at scan_in at +2 ps (run 21). The top's repairs aim setup at
+# 40 ps, above the +38.6 ps of release 1.1.
+set config(setup_margin)      40
 set config(hold_margin)       5
 set config(hold_cells)        {HB*xp67_ASAP7_75t_*}
 set config(eco_hold_margin)   9
 set config(edge_early_derate) 0.79
-set config(port_hold_extra)   {func 12 shift 0 capture 0}
+set config(port_hold_extra)   {func 4 shift 4 capture 4}
 set config(mend_cell)         HB2xp67_ASAP7_75t_R
 set config(mend_rounds)       4
 # Repairs keep 15% of each slew limit in hand, which covers the step from
