@@ -154,9 +154,9 @@ module tile_check (
   end
 
   // Once any lane is flagged, ports and walkers are no longer held and can
-  // run further ahead than the record covers. A lane that does so stops
-  // pairing without a flag until core reset.
-  assign overrun = release_holds & ((port_end & port_parked) | (walker_end & walker_parked));
+  // run further ahead than the record covers. A lane whose parked side
+  // moves on stops pairing without a flag until core reset.
+  assign overrun = release_holds & ((port_parked & (lane_beat | port_end)) | (walker_parked & ((live != 3'd0) | walker_end)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
