@@ -386,6 +386,18 @@ levels are timed together. Skew is taken as the capture register's insertion
 delay minus the launch register's, with the late arrival on one side and the
 early arrival on the other, so that it includes the 5% derates.
 
+The top's tree is therefore balanced to the partitions. Each partition's
+views carry the mean insertion of its registers at each corner, by the slew
+at its clock port (``gemv_part_CORNER.insertion``). After the tree is
+built, chains of delay cells ahead of each partition's clock mux set the
+partition's registers on the top's registers, in func and on each test
+clock, and the timing ECO grows the chains again on extracted wires. Each
+clock mux takes its clock on one net, so that a port's reference register
+and its capture register reach the mux the same way. ``make insertion``
+reports the top's registers against the partitions' by mode and corner,
+with extracted parasitics on the routed levels; they lie within 10 ps at
+SS and FF in every mode.
+
 The budgets leave the other level an external share E of each cycle at a
 pin: the input or output delay less any phase offset between the clocks of
 the two sides. In func E is 444 ps for inputs and 667 ps for outputs. In
@@ -566,10 +578,9 @@ capture     1              0            test_clk0 to test_clk3
 
 The design has full scan and clock gating. Synchronizer first stages and reset
 synchronizers are not on chains, and neither are the spare flops (section
-7.1). The two spare flops that release 1.3's metal fix uses as the commit
-count of ``STATUS`` hold state outside the chains, so their inputs and
-outputs are not tested by scan: a loss of test coverage of two flops
-against the 6,813 scan flops of the top. There are 16 balanced chains, and
+7.1), which hold no state while unused. Every other flop is on a chain,
+the commit count of ``STATUS`` among them, which release 1.3 had built
+from two spare flops outside the chains. There are 16 balanced chains, and
 within a level their lengths differ by at most one flop. Chain i runs from
 ``scan_in[i]`` through the following segments to ``scan_out[i]``:
 
@@ -732,29 +743,10 @@ flattened         117         1,638     1.3%
 
 Bins are in um; the flattened row counts four partitions and the top.
 
-Release 1.3 fixes two faults of release 1.2 in the top's metal alone, with
-19 of the top's spares. A handshake request now waits until the index FIFO
-is empty and every commit is seen in use (3 cells in the fabric domain), and
-the commit count in ``STATUS[9:8]`` takes two flops and 14 gates in the core
-domain, two of them buffers that repeat the commit pulse over about 170 um.
-The table lists the spares used (run 19, ``8_metal.changes.rpt`` and ``make
-check-spares``). Each gate takes the free spare of its kind nearest to the
-logic that it serves, and the flops come from a cluster on the core clock.
-
-=======================  ========  =========================================
-Spares                   Cluster   Function
-=======================  ========  =========================================
-NOR2, NOR2, INV          c05, c11  FIFO idle: NOR of the three terms of the
-                                   busy state that the BIST start check forms
-DFF x2                   c17       commit count, bits 0 and 1
-XOR2, NOR2 x2            c17       next count, bit 0, and both reset terms
-XOR2, NAND2, INV x2      c22       next count, bit 1, and the count's inverse
-BUF, BUF                 c10, c11  the commit pulse, repeated
-AOI21, INV               c17       ``STATUS[8]``, ahead of the capture mux
-INV, NAND2 x2            c17       ``STATUS[9]``, ahead of the capture mux
-=======================  ========  =========================================
-
-The top thus keeps 443 free spares, and the partition all 294.
+Release 1.3 fixed two faults of release 1.2 in the top's metal with 19 of
+the top's spares (its record, run 19, lists them). Release 2.0 builds that
+logic from the RTL on all layers, so every cluster of both levels is full
+again.
 
 
 8 Power
