@@ -52,6 +52,7 @@ Run   Level        Stage reached         WNS (ps)   TNS (ps)  Hold (ps)   Overfl
 19    gemv_part    release 1.3           +44.7      0         +6.7        none       0         16,982       ``19_release_1_3.rst``
 19    gemv_engine  release 1.3           +19.5      0         +6.8        none       0         115,643      ``19_release_1_3.rst``
 20    gemv_part    sign-off, IR, timing  +49.7      0         +7.7        none       0         16,982       ``20_rail_ends.rst``
+21    gemv_engine  timing, trial builds  +43.7      0         +7.8        none       0         115,643      ``21_level_balance.rst``
 ====  ===========  ====================  =========  ========  ==========  =========  ========  ===========  ================================
 
 Runs 02 and 03 report the layout tool's own timing; run 04 is the sign-off
