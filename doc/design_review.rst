@@ -205,7 +205,7 @@ The table lists each finding, its fix and the run or check that covers it.
        by ``tlast``, with its walker's strips, and sets
        ``CHECK.tile_count[p]`` when the counts differ, early where a tile is
        missing. It holds at most two finished strips of the side that is
-       ahead and makes that side wait beyond. Release 2.0, 184 flops against
+       ahead and makes that side wait beyond. Release 2.0, 188 flops against
        an estimate of about 100, since each partition keeps two finished
        strips and both running counts at full width. A mask that disagrees
        only in which bits are live is not seen.

@@ -298,10 +298,10 @@ is, so the partition is unchanged.
   the strip start.
 
 The flags are read and cleared through the register handshake, as
-``CHECK``. Together the checks take 211 flops at the top (184 for the tile
+``CHECK``. Together the checks take 215 flops at the top (188 for the tile
 count units, 18 for the vector length check and 9 for the register path and
 the registered ``tlast``), against an estimate of about 120, and the top's
-synthesized netlist grows from 17,014 to 18,488 cells.
+synthesized netlist grows from 17,014 to 18,543 cells.
 
 3 Memories and BIST
 ===================
