@@ -679,14 +679,14 @@ against the core area.
   tracks less the power straps, and drop into the central channel at the south
   edge of partitions 1 and 3.
 
-The table gives the measured size of each level after routing (run 18,
-release 1.2, from ``tests/size/instance_count.py`` on the routed layouts;
-release 1.3, run 19, counts the same, since its fix adds no cell).
+The table gives the measured size of each level after routing (run 22,
+release 2.0, from ``tests/size/instance_count.py`` on the routed layouts).
 Cells are standard cells without taps and fill; hold buffers and spares are
 among them. The flattened row counts the top with its four partitions. The
 estimate of about 115,000 instances (four partitions of 25,000 cells and a
-top of 15,000) compares with 124,006 instances flattened, cells and
-memories, of which 6,834 are hold buffers and 1,638 spares. Release 1.1
+top of 15,000) compares with 125,013 instances flattened, cells and
+memories, of which 6,313 are hold buffers and 1,624 spares (release 1.3:
+124,006, with 6,834 and 1,638). Release 1.1
 placed 121,499, with 5,220 hold buffers and no spares; release 1.0 placed
 155,966, of which 39,910 were hold buffers: its chains were stitched before
 the clock tree, its hold repair also padded ends that met the margin, and
@@ -697,9 +697,9 @@ where release 1.1 aimed at 5 ps (run 18 gives the reason).
 =====================  ==========  ============  ============  ======  ========  =======  ========
 Level                  Synthesis   Placed cells  Hold buffers  Spares  Memories  Taps     Fill
 =====================  ==========  ============  ============  ======  ========  =======  ========
-``gemv_part``          19,277      22,543        785           294     4         2,358    35,944
-``gemv_engine``, own   17,009      33,815        3,694         462     3         7,052    126,951
-flattened              94,117      123,987       6,834         1,638   19        16,484   270,727
+``gemv_part``          19,277      22,555        763           294     4         2,358    35,950
+``gemv_engine``, own   18,543      34,774        3,261         448     3         7,052    127,205
+flattened              95,651      124,994       6,313         1,624   19        16,484   271,005
 =====================  ==========  ============  ============  ======  ========  =======  ========
 
 7.1 Spare Cells
@@ -725,10 +725,10 @@ clock wiring, which a metal-only change could not balance, and the tree is
 built and timed with them from the start; the cost is the clock pin load of
 two flops a cluster.
 
-The table gives the spares of release 1.2 (run 18, ``make check-spares`` on
+The table gives the spares of release 2.0 (run 22, ``make check-spares`` on
 the routed layouts). The share counts spares among the level's placed cells
-without taps and fill. About 1% is usual; the partition takes 1.3% and the
-top 1.4%, since the bins are sized by distance to the registers rather
+without taps and fill. About 1% is usual; the partition and the top take
+1.3%, since the bins are sized by distance to the registers rather
 than by count, and the top's registers lie thinly along its strips and
 channels.
 
@@ -737,8 +737,8 @@ Level        Bin  Clusters    Cells     Share  Largest register-to-cluster
                                                distance
 ===========  ===  ==========  ========  =====  ==================================
 gemv_part    30   21          294       1.3%   21.9 um (bound 30 um)
-gemv_engine  50   33          462       1.4%   37.4 um (bound 50 um)
-flattened         117         1,638     1.3%
+gemv_engine  50   32          448       1.3%   46.2 um (bound 50 um)
+flattened         116         1,624     1.3%
 ===========  ===  ==========  ========  =====  ==================================
 
 Bins are in um; the flattened row counts four partitions and the top.
