@@ -243,7 +243,10 @@ The table lists each finding, its fix and the run or check that covers it.
      - high
      - The driver also reads ``CHECK`` when a strip's results are overdue
        (*GEMV Engine Interface*, section 11.4). The flag is set before the
-       stop, since the walker's descriptor passes the lane's count first.
+       stop. A lane a few tiles short still lets the walker end the strip,
+       where the counts differ. A lane short by more tiles than the
+       descriptor credits cover stops the walker, and the descriptor that
+       passes the lane's count sets the flag.
      - tile_count (a lane cut after its first tile in the last strip, with
        15 live columns left, read on a time-out)
    * - D3
