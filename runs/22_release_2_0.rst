@@ -164,7 +164,8 @@ arbiter's grant order, as since run 09) and 20 of 20 in control logic;
 coverage 98.4% of lines and 97.6% of branches. The release bars ran on this
 build after each level's run::
 
-BAR_LINES
+    SIGNOFF PASS gemv_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gemv_engine: 31 passed; not applicable: frozen, antenna, rebuilt
 
 Before and after
 ----------------
@@ -294,4 +295,8 @@ What was not run or is open
 * The macros are typical-only, so every figure touching them is an
   estimate; DRC ran on the windows that the sign-off command draws.
 * ``make ci`` passed on ``7f1dd38`` in a clean clone with an empty home
-  folder (12 passed, 17.0 min), beside this run.
+  folder (12 passed, 17.0 min), beside this run, and again on ``a45b97d``
+  (12 passed, 16.0 min), beside the release bars. A run in between failed
+  in the partition's mutant check with a missing file of the sign-off
+  command's own proof folder, after a second landing run had been started
+  by mistake in the same folder and stopped; it was not counted.
