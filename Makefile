@@ -10,6 +10,12 @@ OPENROAD     ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 BUILD        := build
 STAGE        := flow/stage.sh
 
+# The core clock's period in ps, the engine's grade: 1000 (1 GHz) or 1111
+# (900 MHz). The constraints read it, so every stage that reads them takes
+# it in its command, and a new period reruns them.
+CORE_PERIOD_PS ?= 1000
+PERIOD_ENV   := env CORE_PERIOD_PS=$(CORE_PERIOD_PS)
+
 PART         := gemv_part
 TOP          := gemv_engine
 PART_DIR     := $(BUILD)/$(PART)
@@ -43,7 +49,7 @@ NO_LAYOUT    := fakeram.*
 # top that starts early
 VIEW_STAGE   ?= final
 
-export PLATFORM_DIR THREADS
+export PLATFORM_DIR THREADS CORE_PERIOD_PS
 
 # A netlist named on the command line is taken as it is, without synthesis.
 PART_SYNTH   := $(if $(filter command line,$(origin PART_NETLIST)),,synth-part)
@@ -79,17 +85,17 @@ synth: synth-part synth-top
 synth-part:
 	$(STAGE) $(BUILD)/syn/$(PART)/.synth.stamp $(BUILD)/syn/$(PART)/synth.log \
 	  "$(RTL) tools/synth.tcl $(PART_SDC) $(SDC_COMMON)" "$(PART_NETLIST)" \
-	  $(SYNTH_RUN) $(PART)
+	  $(PERIOD_ENV) $(SYNTH_RUN) $(PART)
 
 synth-top:
 	$(STAGE) $(BUILD)/syn/$(TOP)/.synth.stamp $(BUILD)/syn/$(TOP)/synth.log \
 	  "$(RTL) tools/synth.tcl $(TOP_SDC) $(SDC_COMMON)" "$(TOP_NETLIST)" \
-	  $(SYNTH_RUN) $(TOP)
+	  $(PERIOD_ENV) $(SYNTH_RUN) $(TOP)
 
 # ----------------------------------------------------------------------------
 # Partition layout
 # ----------------------------------------------------------------------------
-part_env = env LEVEL=$(PART) RESULTS_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC)
+part_env = $(PERIOD_ENV) LEVEL=$(PART) RESULTS_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC)
 
 floorplan-part: $(PART_SYNTH)
 	$(STAGE) $(PART_DIR)/.1_floorplan.stamp $(PART_DIR)/1_floorplan.log \
@@ -166,7 +172,7 @@ abstract: $(VIEW_SOURCE)
 # ----------------------------------------------------------------------------
 # Top layout
 # ----------------------------------------------------------------------------
-top_env  = env LEVEL=$(TOP) RESULTS_DIR=$(TOP_DIR) PART_DIR=$(PART_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC)
+top_env  = $(PERIOD_ENV) LEVEL=$(TOP) RESULTS_DIR=$(TOP_DIR) PART_DIR=$(PART_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC)
 TOP_VIEWS = $(PART_DIR)/$(PART).lef $(PART_DIR)/$(PART)_slow.lib $(PART_DIR)/$(PART)_fast.lib
 TOP_INSERTION = $(PART_DIR)/$(PART)_slow.insertion $(PART_DIR)/$(PART)_fast.insertion
 

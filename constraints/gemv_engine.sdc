@@ -11,6 +11,19 @@ if {$mode ni {func shift capture}} {
 }
 set here [file dirname [info script]]
 
+# The core clock's period in ps: the engine's grade. 1000 is the 1 GHz grade
+# of the specification; 1111 the 900 MHz one. The flow and sign-off pass it
+# as CORE_PERIOD_PS. The port budgets of func stay in ps at either grade;
+# the scan ports' func budget, the reset bound and the crossings' bound
+# follow the period.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+if {![string is integer -strict $core_period] || $core_period < 500 || $core_period > 2000} {
+    error "gemv_engine.sdc: CORE_PERIOD_PS '$core_period' is no period in ps between 500 and 2000"
+}
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -20,7 +33,7 @@ set here [file dirname [info script]]
 # whatever test_mode holds, so only the idle clocks' case analysis keeps them
 # from the other mode's registers.
 if {$mode eq "func"} {
-    create_clock -name core_clk   -period 1111 [get_ports core_clk]
+    create_clock -name core_clk   -period $core_period [get_ports core_clk]
     create_clock -name fabric_clk -period 1600 [get_ports fabric_clk]
 
     # The tester holds the test clocks low in func
@@ -66,12 +79,14 @@ source /opt/signoff/sdc.tcl
 # test period each way (4000 ps), far above any path at 100 MHz. scan_out
 # counts from test_clk3, because partition 3 launches it: 2000 ps leaves that
 # path 8 ns, the partition's own 7 ns and the top's wire. In func the scan
-# ports carry nothing that is captured, and take 40% of the period (444 ps).
+# ports carry nothing that is captured, and take 40% of the period (400 ps at
+# 1 GHz, 444 ps at 900 MHz).
 if {$mode eq "func"} {
     set core        [at_mean_arrival core_clk]
     set fabric      [at_mean_arrival fabric_clk]
     set scan_launch $core
-    set budget      [dict create weight 600 vector 450 result 450 ahb 700 scan_in 444 scan_out 444]
+    set scan_func   [expr {round(0.4 * $core_period)}]
+    set budget      [dict create weight 600 vector 450 result 450 ahb 700 scan_in $scan_func scan_out $scan_func]
 } else {
     set core        [at_mean_arrival test_clk0]
     set fabric      $core
@@ -133,7 +148,7 @@ set_output_delay {*}$scan_launch -min 0                           [get_ports sca
 # core_rst_n and fabric_rst_n are asynchronous and enter only reset
 # synchronizers, in both domains. Their wires are bounded to one core period,
 # so that an assertion reaches every synchronizer within one cycle.
-set_max_delay  -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] 1111
+set_max_delay  -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] $core_period
 set_false_path -hold                 -from [get_ports {core_rst_n fabric_rst_n}]
 
 # ----------------------------------------------------------------------------
@@ -146,8 +161,8 @@ set_false_path -hold                 -from [get_ports {core_rst_n fabric_rst_n}]
 # bounded. One core period keeps the bits of a Gray pointer within one step of
 # each other at either receiving clock.
 if {$mode eq "func"} {
-    set_max_delay  -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]   1111
-    set_max_delay  -ignore_clock_latency -from [get_clocks core_clk]   -to [get_clocks fabric_clk] 1111
+    set_max_delay  -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]   $core_period
+    set_max_delay  -ignore_clock_latency -from [get_clocks core_clk]   -to [get_clocks fabric_clk] $core_period
     set_false_path -hold                 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
     set_false_path -hold                 -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
 }

@@ -11,13 +11,24 @@ if {$mode ni {func shift capture}} {
 }
 set here [file dirname [info script]]
 
+# The core clock's period in ps: the engine's grade. 1000 is the 1 GHz grade
+# of the specification; 1111 the 900 MHz one. The flow and sign-off pass it
+# as CORE_PERIOD_PS, and the functional port budgets below follow it.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+if {![string is integer -strict $core_period] || $core_period < 500 || $core_period > 2000} {
+    error "gemv_part.sdc: CORE_PERIOD_PS '$core_period' is no period in ps between 500 and 2000"
+}
+
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
 # The top muxes its test clock of this partition's phase onto clk in test mode
 if {$mode eq "func"} {
-    create_clock -name core_clk -period 1111  [get_ports clk]
+    create_clock -name core_clk -period $core_period [get_ports clk]
     set clock core_clk
 } else {
     create_clock -name test_clk -period 10000 [get_ports clk]
@@ -54,10 +65,11 @@ source [file join $here macros.sdc]
 # Every port runs between a top register and a partition register, with no
 # top logic in between. In func an input comes from the top output register
 # at the partition edge, which needs its clock-to-output and a short wire:
-# 40% of the period (444 ps), leaving 632 ps after uncertainty for the input
-# stage. An output goes to a top register that may lie across the die
-# (credits to the weight ports, rows to the result merge): 60% (667 ps),
-# leaving 409 ps to launch it from a partition register.
+# 40% of the period (400 ps at 1 GHz, 444 ps at 900 MHz), leaving 565 ps
+# (632 ps) after uncertainty for the input stage. An output goes to a top
+# register that may lie across the die (credits to the weight ports, rows to
+# the result merge): 60% (600 ps, 667 ps), leaving 365 ps (409 ps) to launch
+# it from a partition register.
 #
 # In shift and capture the four partitions run 2.5 ns apart. The tightest
 # transfers with the top then get 2.5 ns (top phase 0 into partition 1,
@@ -70,12 +82,14 @@ source [file join $here macros.sdc]
 # 6000 ps. scan_out goes to a lockup latch that closes on this partition's
 # next edge: 3000 ps covers its wire and setup, and leaves the feedthrough of
 # unstitched chains 1 ns. In func the scan ports carry nothing that is
-# captured, and take 40% of the period (444 ps) each way, which leaves that
-# feedthrough 188 ps.
-set input_max    [dict get {func 444 shift 8000 capture 8000} $mode]
-set output_max   [dict get {func 667 shift 8000 capture 8000} $mode]
-set scan_in_max  [dict get {func 444 shift 6000 capture 6000} $mode]
-set scan_out_max [dict get {func 444 shift 3000 capture 3000} $mode]
+# captured, and take 40% of the period each way, which leaves that
+# feedthrough 165 ps at 1 GHz (188 ps at 900 MHz).
+set in_func      [expr {round(0.4 * $core_period)}]
+set out_func     [expr {round(0.6 * $core_period)}]
+set input_max    [dict get [dict create func $in_func  shift 8000 capture 8000] $mode]
+set output_max   [dict get [dict create func $out_func shift 8000 capture 8000] $mode]
+set scan_in_max  [dict get [dict create func $in_func  shift 6000 capture 6000] $mode]
+set scan_out_max [dict get [dict create func $in_func  shift 3000 capture 3000] $mode]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]

@@ -9,8 +9,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "fabric_clk",
@@ -60,18 +60,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=sparse",
-      "+test=lanes",
-      "+test=short_vector",
-      "+test=stalls",
-      "+test=core_reset,fabric_reset",
-      "+test=index_busy,bist",
-      "+test=prefetch",
-      "+test=tile_count",
-      "+test=vector_length",
-      "+test=scan +chains=build/gemv_engine/scan_chains_bench.txt",
-      "+test=scan +pattern=alternate +chains=build/gemv_engine/scan_chains_bench.txt"
+      "+test=workload +period_ns=1.0",
+      "+test=sparse +period_ns=1.0",
+      "+test=lanes +period_ns=1.0",
+      "+test=short_vector +period_ns=1.0",
+      "+test=stalls +period_ns=1.0",
+      "+test=core_reset,fabric_reset +period_ns=1.0",
+      "+test=index_busy,bist +period_ns=1.0",
+      "+test=prefetch +period_ns=1.0",
+      "+test=tile_count +period_ns=1.0",
+      "+test=vector_length +period_ns=1.0",
+      "+test=scan +chains=build/gemv_engine/scan_chains_bench.txt +period_ns=1.0",
+      "+test=scan +pattern=alternate +chains=build/gemv_engine/scan_chains_bench.txt +period_ns=1.0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,7 +3,7 @@
   "files": ["rtl/common/*.sv", "rtl/part/*.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111}
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
@@ -13,9 +13,9 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload", "+test=sparse", "+test=lanes", "+test=short_vector", "+test=stalls",
-                  "+test=core_reset", "+test=fabric_reset", "+test=index_busy", "+test=bist", "+test=prefetch",
-                  "+test=scan +chains=build/gemv_part/scan_chains_bench.txt"]
+    "plusargs": ["+test=workload +period_ns=1.0", "+test=sparse +period_ns=1.0", "+test=lanes +period_ns=1.0", "+test=short_vector +period_ns=1.0", "+test=stalls +period_ns=1.0",
+                  "+test=core_reset +period_ns=1.0", "+test=fabric_reset +period_ns=1.0", "+test=index_busy +period_ns=1.0", "+test=bist +period_ns=1.0", "+test=prefetch +period_ns=1.0",
+                  "+test=scan +chains=build/gemv_part/scan_chains_bench.txt +period_ns=1.0"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/gemv_model.sv",

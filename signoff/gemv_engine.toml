@@ -17,6 +17,10 @@ related_clocks = [["test_clk0", "test_clk1", "test_clk2", "test_clk3"]]
 [vars]
 part_views = "build/gemv_part"
 load       = "func"
+# The core clock's period in ps, the grade: 1000 (1 GHz), or 1111 for the
+# 900 MHz grade of the locked limits, as in -D period=1111. The constraints
+# read it as CORE_PERIOD_PS.
+period     = "1000"
 
 [files]
 synth = "build/syn/gemv_engine/synth.v"
@@ -31,14 +35,17 @@ gds   = "build/gemv_engine/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/gemv_engine.sdc"]
+vars = { CORE_PERIOD_PS = "$period" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/gemv_engine.sdc"]
+vars = { CORE_PERIOD_PS = "$period" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/gemv_engine.sdc"]
+vars = { CORE_PERIOD_PS = "$period" }
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -66,10 +73,10 @@ report = "$part_report"
 # The specification binds the functional ports in func. The test modes and
 # the scan ports take the budgets derived in constraints/gemv_engine.sdc.
 [[timing.port]]
-name      = ["scan_in*", "scan_en", "test_mode", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.444]
-output_ns = [0.0, 0.444]
+name       = ["scan_in*", "scan_en", "test_mode", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
 
 [[timing.port]]
 name      = ["scan_out*"]
@@ -208,3 +215,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/short_not_cleared.patch"
 fails = "bench"
+
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+
+# The 1 GHz grade of the specification: the core clock's period at most
+# 1.0 ns, beside the locked limit of 1.111 ns.
+[[goal]]
+figure = "period_ns"
+max    = 1.0

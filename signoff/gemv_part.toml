@@ -9,6 +9,10 @@ design  = "designs/gemv_part.json"
 # in -D load=shift. Each has its own file of [power] settings.
 [vars]
 load = "func"
+# The core clock's period in ps, the grade: 1000 (1 GHz), or 1111 for the
+# 900 MHz grade of the locked limits, as in -D period=1111. The constraints
+# read it as CORE_PERIOD_PS.
+period = "1000"
 
 [files]
 synth = "build/syn/gemv_part/synth.v"
@@ -23,14 +27,17 @@ gds   = "build/gemv_part/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/gemv_part.sdc"]
+vars = { CORE_PERIOD_PS = "$period" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/gemv_part.sdc"]
+vars = { CORE_PERIOD_PS = "$period" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/gemv_part.sdc"]
+vars = { CORE_PERIOD_PS = "$period" }
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -51,18 +58,19 @@ model = ["tb/macros/fakeram7_256x32.v"]
 # ----------------------------------------------------------------------------
 
 # Derived in constraints/gemv_part.sdc from the top registers at each port.
+# In func they are shares of the core period, so that they follow the grade.
 # The scan entries come first, since the first entry that names a port binds.
 [[timing.port]]
-name      = ["scan_in*", "scan_en", "test_mode", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.444]
-output_ns = [0.0, 0.444]
+name       = ["scan_in*", "scan_en", "test_mode", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
 
 [[timing.port]]
-name      = ["*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.444]
-output_ns = [0.0, 0.667]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 60]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_en", "test_mode"]
@@ -94,3 +102,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after global placement; until then the RTL feeds scan_in straight to scan_out"
+
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+
+# The 1 GHz grade of the specification: the core clock's period at most
+# 1.0 ns, beside the locked limit of 1.111 ns.
+[[goal]]
+figure = "period_ns"
+max    = 1.0

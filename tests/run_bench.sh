@@ -8,7 +8,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 work=${BENCH_DIR:-$root/build/tb/bench}
 build_hook=${SIM_BUILD_HOOK:-$root/tools/hooks/sim_build.sh}
 hook=${FOUR_STATE_HOOK:-$root/tools/hooks/sim_four_state.sh}
-period=1.111
+# The core clock period of the grade, in ns, as the sign-off bench runs it
+period=${BENCH_PERIOD_NS:-1.0}
 # A run of several tests names them with commas, since sign-off takes twelve runs at most
 runs=(workload sparse lanes short_vector stalls core_reset,fabric_reset index_busy,bist prefetch tile_count vector_length scan)
 four_state_runs=("${runs[@]}")

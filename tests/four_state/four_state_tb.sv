@@ -5,7 +5,7 @@
 
 module four_state_tb;
 
-  localparam real CORE_PERIOD   = 1.111;
+  localparam real CORE_PERIOD   = 1.0;
   localparam real FABRIC_PERIOD = 1.6;
   localparam int  RESET_CYCLES  = 10;
   localparam int  IDLE_CYCLES   = 300;

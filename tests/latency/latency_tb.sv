@@ -5,7 +5,7 @@
 
 module latency_tb;
 
-  localparam real CORE_PERIOD   = 1.111;
+  localparam real CORE_PERIOD   = 1.0;
   localparam real FABRIC_PERIOD = 1.6;
   localparam int  ISOLATED      = 24;
   localparam int  STREAMED      = 40;
