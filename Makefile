@@ -297,7 +297,7 @@ VIEWS        := $(BUILD)/views
 MODES        := func shift capture
 SDC_HELPER   := /opt/signoff/sdc.tcl
 
-.PHONY: views abstract-top handoff-sdc check-handoff-sdc check-spares signoff insertion
+.PHONY: views abstract-top handoff-sdc check-handoff-sdc check-spares signoff insertion leakage path-classes
 
 abstract-top: finish-top
 	$(STAGE) $(TOP_DIR)/.abstract.stamp $(TOP_DIR)/abstract.log \
@@ -357,6 +357,24 @@ views: gds abstract abstract-top handoff-sdc
 insertion:
 	env TIMER="$(PNR_RUN)" STAGE=$(or $(INSERTION_STAGE),final) PARASITICS=$(or $(INSERTION_PARASITICS),estimated) \
 	  bash tests/insertion/run_insertion.sh
+
+# Leakage and threshold flavours of both routed levels at SS, TT and FF: a
+# report, no check. LEAKAGE_BUILD names another build folder.
+leakage:
+	env TIMER="$(PNR_RUN)" bash tests/leakage/run_leakage.sh
+
+# Path classes of both routed levels in func at SS: the setup endpoints
+# below CLASS_SLACK_PS (default 0), grouped by the class of their path
+CLASS_SLACK_PS ?= 0
+path-classes:
+	mkdir -p $(BUILD)/classes
+	$(part_env) LEVEL=$(PART) CLASS_ODB=$(PART_DIR)/final.odb CLASS_SPEF=$(PART_DIR)/final.spef CLASS_TREE=1 \
+	  CLASS_SLACK_PS=$(CLASS_SLACK_PS) CLASS_OUT=$(BUILD)/classes/$(PART).txt RESULTS_DIR=$(BUILD)/classes \
+	  $(PNR_RUN) flow/path_classes.tcl > $(BUILD)/classes/$(PART).log 2>&1
+	$(top_env) CLASS_ODB=$(TOP_DIR)/final.odb CLASS_SPEF=$(TOP_DIR)/final.spef CLASS_TREE=1 \
+	  CLASS_SLACK_PS=$(CLASS_SLACK_PS) CLASS_OUT=$(BUILD)/classes/$(TOP).txt RESULTS_DIR=$(BUILD)/classes \
+	  $(PNR_RUN) flow/path_classes.tcl > $(BUILD)/classes/$(TOP).log 2>&1
+	cat $(BUILD)/classes/$(PART).txt $(BUILD)/classes/$(TOP).txt
 
 # Spare cells of both routed levels, by kind and region, with the largest
 # distance from a register to a cluster

@@ -38,6 +38,12 @@ set row_h     $config(row_height)
 set site_w    $config(site_width)
 set core_h [expr {ceil(($bank_height + 2 * $config(routing_strip)) / $row_h) * $row_h}]
 set core_w [expr {ceil($core_area / $core_h / $site_w) * $site_w}]
+
+# A grade that drops into an earlier one's place keeps that outline: its
+# width is then fixed, and the start utilization follows the netlist.
+if {[info exists config(core_width)]} {
+  set core_w $config(core_width)
+}
 puts [format "core %.3f x %.3f um: cells %.1f um2, banks %.1f um2, start utilization %.1f%%" \
   $core_w $core_h $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]

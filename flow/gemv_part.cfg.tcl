@@ -12,7 +12,10 @@ set config(macro_libs)        [dict create \
   fast    [list $platform_lib/fakeram_256x128.lib]]
 
 # Floorplan
+# The outline of release 2.0, sized by its netlist at 54% start
+# utilization, is kept by the 1 GHz grade, which drops into its place.
 set config(utilization)       0.54
+set config(core_width)        166.644
 set config(routing_strip)     8.0
 set config(row_height)        0.270
 set config(site_width)        0.054

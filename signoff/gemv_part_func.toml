@@ -11,9 +11,10 @@ workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
-# Each bank must count 3.5 mW, and the command adds macro_mw to the bank's
-# own Liberty power. That power was 2.603 to 2.662 mW a bank in this
-# workload (run 07), so 0.92 mW brings every bank to 3.5 mW or a little
-# more, with 0.02 mW kept for the workload's spread between runs.
+# Each bank must count 3.89 mW at 1 GHz (3.5 mW at 900 MHz, at the same
+# energy per access), and the command adds macro_mw to the bank's own
+# Liberty power. That power was 2.603 to 2.662 mW a bank in this workload at
+# 900 MHz (run 07), 2.892 mW at least at 1 GHz, so 1.02 mW brings every bank
+# to 3.89 mW or a little more, with 0.02 mW kept for the workload's spread.
 [power.macro_mw]
-fakeram_256x128 = 0.92
+fakeram_256x128 = 1.02
