@@ -136,6 +136,10 @@ if {[llength $config(balance_roots)] > 0} {
 if {[llength $config(balance_partition_muxes)] > 0} {
   source [file join [file dirname [info script]] balance_partitions.tcl]
 }
+if {[info exists config(useful_skew)]} {
+  source [file join [file dirname [info script]] useful_skew.tcl]
+  useful_skew 5_cts
+}
 report_stage 5_cts_tree
 
 # The tree now clocks the spare flops: from here no step may change them

@@ -106,6 +106,18 @@ set config(level_delay_cells) {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx3_ASAP7_
 set config(level_flop_most)   2
 set config(level_most)        4
 
+# Useful skew, {name pattern target_ps most_cells}
+# The register read's response registers capture the engine's idle state,
+# in which a weight beat accepted in the same cycle counts, so w1_tvalid
+# reaches them through the idle and response logic in the 365 ps that the
+# port leaves at 1 GHz (the worst top path of the first 1 GHz builds, 0 to
+# +12 ps). Their outputs cross to fabric_clk under a bound that ignores
+# clock latency, and their other inputs come from fabric_clk the same way,
+# so a later clock costs no other path. The sign-off command keeps port
+# registers within 50 ps of the mean at 1 GHz.
+set config(useful_skew)       {response {u_host.u_core_handshake.response_*/CLK} 20 3}
+set config(useful_skew_cells) {BUFx2_ASAP7_75t_R}
+
 # Timing repair
 # Hold margins by need. Every stage aims at 5 ps, the top's ECO at 9 ps.
 # Flat timing reads the paths inside a level as the level does, so the
