@@ -193,10 +193,13 @@ if {$mode eq "func"} {
 # that a partition's scan_out or the top's last scan flop passes into a
 # latch is never captured either. Timed, that unused hop took half a core
 # period from the partition's scan_out to the latch and borrowed time at
-# 1 GHz. The same assertion on scan_en covers it.
+# 1 GHz. The same assertion on scan_en covers it. Only the paths from
+# core_clk are cut: where a top segment ends on a fabric_clk flop, its path
+# into the latch stays a crossing under the bound below.
 if {$mode eq "func"} {
     set_false_path -to   [get_pins {u_part*/scan_in*}]
-    set_false_path -to   [get_pins {g_chain*.u_lockup_top/u_latch/D g_chain*.g_hop*.u_lockup/u_latch/D}]
+    set_false_path -from [get_clocks core_clk] \
+                   -to   [get_pins {g_chain*.u_lockup_top/u_latch/D g_chain*.g_hop*.u_lockup/u_latch/D}]
     set_false_path -from [get_ports scan_in*] -to [get_clocks core_clk]
     set_max_delay  -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks fabric_clk] 10000
 }

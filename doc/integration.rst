@@ -20,7 +20,7 @@ The chip provides the clocks and resets below.
 ==================  ============  ============================================================
 Signal              Frequency     Requirement
 ==================  ============  ============================================================
-``core_clk``        900 MHz       1.111 ns
+``core_clk``        1 GHz         1.000 ns (1.111 ns, 900 MHz, in the grade of release 2.0)
 ``fabric_clk``      625 MHz       1.6 ns, asynchronous to ``core_clk``
 ``test_clk0`` to 3  100 MHz       10 ns, 50% duty, rising edges at 0, 2.5, 5 and 7.5 ns
 ``core_rst_n``                    active low, asynchronous, at least 12.8 ns
@@ -43,13 +43,15 @@ section 10, states. A fabric reset alone leaves the committed strips running.
 Every functional top port is registered inside the engine next to its pin. The
 budgets below are the external share of the cycle, and the rest, less 35 ps of
 setup uncertainty, belongs to the engine. Hold is checked with zero external
-delay and 8 ps of uncertainty.
+delay and 8 ps of uncertainty. The budgets are the same in ps at 1 GHz and at
+900 MHz, so the engine's share of a core port is 111 ps larger in the grade of
+release 2.0 (476 and 626 ps).
 
 ====================  ============  ===========  ============  ===============
 Ports                 Clock         Input delay  Output delay  Engine's share
 ====================  ============  ===========  ============  ===============
-``w0_``, ``w1_``      core_clk      600 ps       600 ps        476 ps
-``vec_``, ``res_``    core_clk      450 ps       450 ps        626 ps
+``w0_``, ``w1_``      core_clk      600 ps       600 ps        365 ps
+``vec_``, ``res_``    core_clk      450 ps       450 ps        515 ps
 ``ahb_``              fabric_clk    700 ps       700 ps        865 ps
 ====================  ============  ===========  ============  ===============
 

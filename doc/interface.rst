@@ -14,7 +14,7 @@ test pins are registered at the port, and outputs come from registers, so
 ===================  ===  =====  ======  ==============================================================
 Port                 Dir  Width  Clock   Description
 ===================  ===  =====  ======  ==============================================================
-``core_clk``         in   1              core clock, 900 MHz
+``core_clk``         in   1              core clock, 1 GHz (900 MHz in release 2.0)
 ``fabric_clk``       in   1              fabric clock, 625 MHz, asynchronous to ``core_clk``
 ``core_rst_n``       in   1      async   core reset, active low
 ``fabric_rst_n``     in   1      async   fabric reset (HRESETn), active low

@@ -7,8 +7,10 @@ GEMV Engine Specification
 
 The engine computes y = Wx for one strip of 256 rows of an INT8 weight matrix
 W and an INT8 vector x of up to 4,096 elements. It is built in ASAP7 for a
-900 MHz core clock and is placed 16 times on the chip, once for each pair of
-HBM4 channels.
+1 GHz core clock and is placed 16 times on the chip, once for each pair of
+HBM4 channels. Release 3.0 is the 1 GHz grade, a drop-in for the 900 MHz
+grade of release 2.0 with the same outlines, pins, ports and port budgets
+(section 4.3).
 
 W is cut into tiles of 16 x 16 weights. A strip therefore has 16 block rows and
 up to 256 columns of tiles. The 16 rows of weights inside one tile are called
@@ -360,7 +362,8 @@ use them.
 ====================  ==============================  ========  ================================================
 Clock                 Port                            Period    Used by
 ====================  ==============================  ========  ================================================
-core_clk              ``core_clk`` (top), ``clk``     1.111 ns  datapath, macros, core side of the crossings
+core_clk              ``core_clk`` (top), ``clk``     1.000 ns  datapath, macros, core side of the crossings
+                                                                (1.111 ns in the 900 MHz grade)
 fabric_clk            ``fabric_clk``                  1.6 ns    AHB-Lite slave, asynchronous to core_clk
 test_clk0 to 3        ``test_clk0`` to ``test_clk3``  10 ns     shift and capture, rising edges at 0, 2.5, 5 and
                                                                 7.5 ns
@@ -400,11 +403,12 @@ SS and FF in every mode.
 
 The budgets leave the other level an external share E of each cycle at a
 pin: the input or output delay less any phase offset between the clocks of
-the two sides. In func E is 444 ps for inputs and 667 ps for outputs. In
+the two sides. In func E is 40% of the core period for inputs and 60% for
+outputs, 400 ps and 600 ps at 1 GHz (444 ps and 667 ps at 900 MHz). In
 shift and capture a functional port keeps 500 ps of its 8000 ps beyond the
 7.5 ns offset. A partition's ``scan_in`` keeps 1000 ps of its 6000 ps beyond
 the 5 ns at which the lockup latch of partition 0 opens, and ``scan_out``
-keeps all of its 3000 ps. In func every scan port has 444 ps.
+keeps all of its 3000 ps. In func every scan port has 40% of the period, 400 ps.
 
 The minimum delay at every pin is 0 ps, and both levels keep 8 ps of hold
 uncertainty, so a capture clock that trails the launch clock must be covered
@@ -435,17 +439,18 @@ DLLx1_ASAP7_75t_R        87 ps       30 ps       17 ps
 
 The scan ports are launched and captured by the lockup latches, and all
 other ports by scan flops, with k = 2.2. The table gives the bounds in ps
-for each mode and kind of pin. A group of pins passes when its worst hold
+for each mode and kind of pin at 1 GHz; the func bounds of the 900 MHz grade
+(199, 286, 340, 631; 192, 357; 194, 427 ps) are wider, so these serve both. A group of pins passes when its worst hold
 skew is at most the hold bound and its worst setup skew, the launch clock
 trailing the capture clock, is at most the setup bound.
 
 =======  ========  ====  =====
 Mode     Pins      Hold  Setup
 =======  ========  ====  =====
-func     input     199   340
-func     output    286   631
-func     scan_in   192   357
-func     scan_out  194   427
+func     input     179   296
+func     output    256   564
+func     scan_in   172   313
+func     scan_out  174   383
 shift    input     225   396
 shift    output    210   464
 shift    scan_in   445   913
@@ -510,6 +515,49 @@ constraints, the partition's timing models, flat timing and the cross-level
 skew check read them alike. Where the layout flow loads the slow and the fast
 corner in one session, the late delay and the setup check take the slow
 factors and the early delay and the hold check the fast ones.
+
+4.3 Grades
+----------
+
+The engine is built in two speed grades of one design, which differ only in
+the core clock's period. Release 3.0 is the 1 GHz grade; release 2.0 is the
+900 MHz grade. The period is one variable of the constraints and the flow,
+``CORE_PERIOD_PS`` (1000 by default, 1111 for 900 MHz), and the sign-off
+configurations take it as ``-D period=1111``. The locked limits stay those of
+the 900 MHz grade, and each level's configuration adds the 1 GHz grade as a
+goal on the core period, at most 1.0 ns. The table gives what follows the
+period and what stays.
+
+=============================  ====================  ====================  =========================
+Item                           1 GHz                 900 MHz               Rule
+=============================  ====================  ====================  =========================
+Core period                    1000 ps               1111 ps               the grade
+Setup uncertainty, OCV         35 ps, 5%             35 ps, 5%             unchanged
+Hold uncertainty               8 ps                  8 ps                  unchanged
+``w0_``, ``w1_`` budget        600 ps                600 ps                unchanged in ps
+``vec_``, ``res_`` budget      450 ps                450 ps                unchanged in ps
+``ahb_`` budget (fabric_clk)   700 ps                700 ps                unchanged in ps
+Weight input, engine's share   365 ps                476 ps                period - 600 - 35
+Partition input budget         400 ps                444 ps                40% of the period
+Partition output budget        600 ps                667 ps                60% of the period
+Scan ports in func             400 ps                444 ps                40% of the period
+Reset and crossing bound       1000 ps               1111 ps               one core period
+fabric_clk, test clocks        1.6 ns, 10 ns         1.6 ns, 10 ns         unchanged
+Beat to bank write             6 cycles              6 cycles              unchanged in cycles
+Tile interval, dense           8.2                   8.2                   unchanged in cycles
+Accessed macro power           3.89 mW               3.5 mW                same energy per access
+Idle macro power               0.4 mW                0.4 mW                unchanged
+=============================  ====================  ====================  =========================
+
+The 1 GHz grade drops into the 900 MHz grade's place: both outlines, every
+pin and both LEF footprints stay, so that the chip's floorplan and its 16
+placements do not move. The partition's core keeps release 2.0's width of
+166.644 um, so its start utilization follows the netlist instead of setting
+the core (section 7). The margins of the grade are those of the targets in
+section 10: setup positive at SS and hold at least +3 ps at FF in every
+mode, at each level and in flat timing, and the top's registers within 10 ps
+of the partitions' registers at SS and FF in every mode. The SLVT share stays
+at most 35% of the cells at each level.
 
 5 Resets
 ========
@@ -790,12 +838,14 @@ top and 0.5 / 1.25 = 0.4% for a partition.
 
 The peak functional load is a fully dense strip with both weight ports busy
 every cycle. The shift load toggles every scan flop each cycle while the macros
-idle. A macro counts 3.5 mW when accessed every cycle and 0.4 mW when idle. In
-a dense strip each cycle writes one pair and reads the other, and all 16 banks
-count as accessed. Both vector buffers and the index take bursts of one access
-a cycle while the next vector or strip index is loaded, so all three count as
-accessed too, which bounds their share. The macros then add 19 x 3.5 = 66.5 mW
-to the peak load and 19 x 0.4 = 7.6 mW to the shift load.
+idle. A macro counts 3.89 mW when accessed every cycle at 1 GHz (3.5 mW at
+900 MHz, at the same energy per access) and 0.4 mW when idle. In a dense strip
+each cycle writes one pair and reads the other, and all 16 banks count as
+accessed. Both vector buffers and the index take bursts of one access a cycle
+while the next vector or strip index is loaded, so all three count as
+accessed too, which bounds their share. The macros then add 19 x 3.89 =
+73.9 mW to the peak load at 1 GHz (66.5 mW at 900 MHz) and 19 x 0.4 = 7.6 mW
+to the shift load.
 
 The power analysis adds a fixed figure to each macro's Liberty power, which
 already counts the macro's clock pin, leakage and the accesses of the
@@ -803,14 +853,17 @@ workload. The figure is the macro's power above less the smallest Liberty
 power of that macro type in that load, rounded up with 0.02 mW to spare in the
 functional load and 0.01 mW in the shift load, so that no macro counts less
 than its power above. The table gives the Liberty power of the runs that set
-the figures (run 07).
+the figures at 900 MHz (run 07) and the figures added at 1 GHz, where the
+functional workload runs 1.111 times as many accesses a second, so that the
+smallest Liberty power of a bank is 2.892 mW and that of a vector buffer or
+the index 2.831 mW.
 
 =================  ========  ======================  ===========
 Macro              Load      Liberty power (mW)      Added (mW)
 =================  ========  ======================  ===========
-bank               func      2.603 to 2.662          0.92
-vector buffer      func      2.548 to 2.555          0.98
-index              func      2.548                   0.98
+bank               func      2.603 to 2.662          1.02 (0.92 at 900 MHz)
+vector buffer      func      2.548 to 2.555          1.08 (0.98 at 900 MHz)
+index              func      2.548                   1.08 (0.98 at 900 MHz)
 bank               shift     0.399                   0.01
 vector buffer      shift     not measured, 0.399     0.01
                              as the banks
@@ -846,8 +899,10 @@ reader. The sparse run prints ``sparse_tile_interval`` for the record.
 
 Sparse strips meet two other limits. The result port needs 128 cycles per
 strip, which bounds the strip rate below 16 tiles per partition and strip
-(1.6%). Loading the next index takes 186 core cycles, which bounds it below
-about 23 tiles (2.3%) when the driver writes at the full fabric rate. A strip
+(1.6%). Loading the next index takes 186 core cycles at 900 MHz, which bounds
+it below about 23 tiles (2.3%) when the driver writes at the full fabric rate.
+The fabric clock stays at 625 MHz in the 1 GHz grade, so the same load takes
+about 207 core cycles there, and the bound is about 26 tiles (2.5%). A strip
 of 10% density has about 102 tiles per partition, or 819 cycles, and is limited
 by neither.
 
@@ -860,7 +915,8 @@ FF. The table lists them and where each is measured.
 ============================  ==============================================  ==========================================
 Target                        Value                                           Measured by
 ============================  ==============================================  ==========================================
-Clocks                        core 900 MHz, fabric 625 MHz, test 100 MHz      sign-off timing, every mode, SS and FF
+Clocks                        core 1 GHz (900 MHz grade: release 2.0),        sign-off timing, every mode, SS and FF
+                              fabric 625 MHz, test 100 MHz
 Uncertainty                   setup 35 ps, hold 8 ps                          sign-off constraints check
 Port budgets                  ``w0_``, ``w1_`` 600 ps, ``vec_``, ``res_``     sign-off constraints check
                               450 ps, ``ahb_`` 700 ps
@@ -868,7 +924,8 @@ Beat-to-bank latency          at most 6 core cycles without contention        te
 Throughput                    ``tile_interval`` at most 8.2 over four dense   workload and prefetch runs (the sparse
                               strips                                          run reports its figure)
 SLVT share                    at most 35% of cells                            project script
-Partition utilization         54% at the start                                floorplan check
+Partition utilization         54% at the start (release 2.0's outline kept    floorplan check
+                              in the 1 GHz grade, section 4.3)
 Top channels                  at most 12 um                                   floorplan check
 Static IR                     3% at 1.25 times the load, func and shift       sign-off IR at both levels (2.0% top,
                                                                               0.4% partition at the simulated load)
