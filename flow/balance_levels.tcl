@@ -10,7 +10,12 @@
 # of each partition's clock mux, for the functional clock after the tree
 # and for the test clocks in flow/balance_partitions.tcl, and ahead of the
 # few top registers that hang on a partition's branch. The routed layout
-# is retuned on extracted wires in the ECO stage.
+# is retuned on extracted wires in the ECO stage, which corrects a test
+# clock in either direction: a partition that runs ahead of the top's
+# registers takes a longer chain, and one that the top's registers run
+# ahead of, with no chain left to take out, has the top's own test branch
+# lengthened ahead of the root muxes. The functional branch of the top is
+# never delayed.
 
 # Clock pins of the muxes
 # Each clock mux is an OA222 that takes its functional clock and its test
@@ -216,7 +221,7 @@ proc chains {delays most} {
 }
 
 # Best chain against the delays that a branch must take out: the least
-# worst error over the scenes, then the fewest cells
+# worst error over the scenes, then the fewest cells, as {cells error sums}
 proc best_chain {options targets} {
   set best ""
   foreach chain $options {
@@ -226,7 +231,7 @@ proc best_chain {options targets} {
       set error [expr {max($error, abs($target - $sum))}]
     }
     if {$best eq "" || $error < [lindex $best 1] - 0.05} {
-      set best [list $members $error]
+      set best [list $members $error $sums]
     }
   }
   return $best
@@ -392,11 +397,11 @@ proc top_register_pins {mode clock} {
 
 # Balance of one mode: top_clock names the clock of the top's registers,
 # part_ports the clock at each partition's mux whose pins take the chain.
-# Only partitions are delayed. A cell on the top's branch would delay every
-# register of the top, and with them the reference of every port budget,
-# so that all port paths lose its derates, and hold repair pads the inputs
-# at FF for it (a trial with 57 ps there: setup at SS fell from +38.6 to
-# +10.6 ps at global route).
+# Only partitions are delayed. A cell on the top's functional branch would
+# delay every register of the top, and with them the reference of every
+# port budget, so that all port paths lose its derates, and hold repair
+# pads the inputs at FF for it (a trial with 57 ps there: setup at SS fell
+# from +38.6 to +10.6 ps at global route).
 proc balance_mode {mode top_clock part_ports} {
   global config level_top_base level_core_base level_core_output
   set scenes [expr {$mode eq "func" ? {slow fast} : [list ${mode}_slow ${mode}_fast]}]
@@ -480,6 +485,113 @@ proc chain_cells {label} {
   return $found
 }
 
+# Top's test branch
+# Where the top's registers run early against a partition on their own
+# test clock, a partition chain cannot help, since it only delays. The
+# top's test clock then takes a chain of its own ahead of the test pins of
+# each root mux (config balance_roots), with the same cells at every root
+# so that the fabric and core trees keep the step of flow/balance_trees.tcl.
+# It leaves func alone, and no port budget counts in shift or capture.
+# Only a gap that the partition's best chain would leave wider than
+# config level_top_goal on the top's early side calls for it, and then the
+# chain of least delay that brings every such gap within that goal is
+# taken, or failing one the chain of least error. Top delay beyond that
+# need would only buy finer steps of the partitions' chains, at the cost
+# of the other partitions' branches, which must follow the top in shift.
+
+# Gap that a partition's best chain would leave, per scene
+proc level_residual {options gap} {
+  lmap target $gap sum [lindex [best_chain $options $gap] 2] {expr {$target - $sum}}
+}
+
+# Widest of the residuals after a top delay of sums
+proc top_residual {shared sums} {
+  set worst {}
+  foreach {part options gap} $shared {
+    set residual [level_residual $options [lmap value $gap delay $sums {expr {$value + $delay}}]]
+    set worst [expr {[llength $worst] ? [lmap value $worst other $residual {
+      expr {abs($other) > abs($value) ? $other : $value}
+    }] : $residual}]
+  }
+  return $worst
+}
+
+# errors holds each partition's offset of the extracted wires over the
+# estimates
+proc retune_top_branch {mode top_clock ports scenes errors} {
+  global config
+  set core_root $config(level_core_mux)
+  foreach root $config(balance_roots) {
+    foreach inst [chain_cells ${mode}_$root] {
+      remove_delay $inst
+    }
+  }
+  set parts {}
+  foreach part $config(level_partitions) prefix $config(level_partition_muxes) port $ports {
+    if {$port eq $top_clock} {
+      foreach inst [chain_cells ${mode}_$part] {
+        remove_delay $inst
+      }
+      lappend parts $part $prefix $port
+    }
+  }
+  estimate_parasitics -placement
+  if {[llength $parts] == 0} {
+    return
+  }
+
+  # Bare gaps and the chains that each partition could take
+  set shared {}
+  foreach {part prefix port} $parts {
+    set singles [cell_delays [clock_pins $prefix $port] \
+      [list apply {{scenes part} {lmap scene $scenes {part_arrival $scene $part}}} $scenes $part]]
+    set gap [lmap value [dict get [level_gaps $scenes [list $part]] $part] offset [dict get $errors $part] {
+      expr {$value + $offset}
+    }]
+    lappend shared $part [chains $singles $config(level_most)] $gap
+  }
+  set zero [lmap scene $scenes {expr {0.0}}]
+  set bare [top_residual $shared $zero]
+  set goal $config(level_top_goal)
+  if {[tcl::mathfunc::min {*}$bare] >= -$goal} {
+    level_line [format "%-8s %-12s %-10s no cells (partition gaps left %s)" $mode [join $config(balance_roots) /] $top_clock \
+      [join [lmap value $bare {format %+.1f $value}]]]
+    return
+  }
+
+  # Least delay within the goal
+  set load_pins [clock_pins $core_root $top_clock]
+  set singles [cell_delays $load_pins [list apply {{scenes} {lmap scene $scenes {top_arrival $scene}}} $scenes]]
+  set best ""
+  foreach chain [chains $singles $config(level_most)] {
+    lassign $chain members sums
+    set residual [top_residual $shared $sums]
+    set error [tcl::mathfunc::max {*}[lmap value $residual {expr {abs($value)}}]]
+    set delay [tcl::mathfunc::max {*}$sums]
+    set within [expr {$error <= $goal}]
+    if {$best eq "" || ($within && ![dict get $best within]) ||
+        ($within && [dict get $best within] && $delay < [dict get $best delay]) ||
+        (!$within && ![dict get $best within] && $error < [dict get $best error] - 0.05)} {
+      set best [dict create members $members residual $residual error $error delay $delay within $within]
+    }
+  }
+  set members [dict get $best members]
+
+  # Same cells at every root
+  foreach root $config(balance_roots) {
+    set pins [clock_pins $root $top_clock]
+    set index 0
+    foreach cell $members {
+      add_delay $pins $cell ${mode}_${root}_level_$index
+      incr index
+    }
+  }
+  estimate_parasitics -placement
+  level_line [format "%-8s %-12s %-10s %s at each root (partition gaps left %s, then %s by single delays)" \
+    $mode [join $config(balance_roots) /] $top_clock [expr {[llength $members] ? [join $members] : "no cells"}] \
+    [join [lmap value $bare {format %+.1f $value}]] [join [lmap value [dict get $best residual] {format %+.1f $value}]]]
+}
+
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
@@ -523,9 +635,12 @@ proc balance_functional {} {
 # branch's gap is read on the extracted wires and on estimates, and the
 # difference is kept as the estimates' error on that branch. Its chain,
 # which stands at the mux with short wires of its own, is then taken out
-# and grown again on estimates plus that error. The new cells are placed
-# and routed, and the gaps read again on extracted wires. The caller opens
-# an incremental global route, which this closes.
+# and grown again on estimates plus that error. In a test mode the top's
+# test branch is set first (retune_top_branch), and the partitions' chains
+# are grown on it. The new cells are placed and routed, and the gaps read
+# again on extracted wires. The caller opens an incremental global route,
+# which this closes. The repairs that follow in the ECO left the gaps
+# within 0.1 ps of these readings, so one retune suffices.
 proc retune_levels {extract_args route_args} {
   global config level_top_base level_core_base level_core_output
   set parts $config(level_partitions)
@@ -567,10 +682,17 @@ proc retune_levels {extract_args route_args} {
       dict set level_top_base $scene [mean_arrival $scene $top_pins]
       dict set level_core_base $scene [late_arrival $scene $level_core_output]
     }
-    foreach part $parts prefix $config(level_partition_muxes) port $ports {
-      set error [lmap routed [dict get $gaps extracted $mode $part] estimated [dict get $gaps estimated $mode $part] {
+    set errors [dict create]
+    foreach part $parts {
+      dict set errors $part [lmap routed [dict get $gaps extracted $mode $part] estimated [dict get $gaps estimated $mode $part] {
         expr {$routed - $estimated}
       }]
+    }
+    if {$mode ne "func"} {
+      retune_top_branch $mode $top_clock $ports $scenes $errors
+    }
+    foreach part $parts prefix $config(level_partition_muxes) port $ports {
+      set error [dict get $errors $part]
       foreach inst [chain_cells ${mode}_$part] {
         remove_delay $inst
       }

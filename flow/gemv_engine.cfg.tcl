@@ -105,6 +105,11 @@ set config(level_delay_cells) {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx3_ASAP7_
                                HB2xp67_ASAP7_75t_R}
 set config(level_flop_most)   2
 set config(level_most)        4
+# The top's test-clock branch is lengthened in the ECO only where a
+# partition on test_clk0 would stay later than the top's registers by more
+# than this, in ps. Half the 10 ps target leaves room for the error of
+# the estimates.
+set config(level_top_goal)    5
 
 # Useful skew, {name pattern target_ps most_cells}
 # The register read's response registers capture the engine's idle state,
