@@ -44,14 +44,123 @@ foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay}
     eval [linsert $args 0 flat_%s]
   } $command]
 }
+
+# The SDC counts each port delay from one register that it picks near the
+# clock's mean arrival (-reference_pin). In the flat view that pick moves the
+# port paths by a few ps, so the port delays are held back here and set once
+# the clocks are propagated, from the mean arrival of the top's own registers.
+set port_delays {}
+foreach command {set_input_delay set_output_delay} {
+  rename $command flat_$command
+  proc $command {args} [format {lappend ::port_delays %s $args} $command]
+}
 cd $root
 source constraints/gemv_engine.sdc
 cd $out
+foreach command {set_input_delay set_output_delay} {
+  rename $command {}
+  rename flat_$command $command
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_parasitics
+
+# Mean clock arrival
+# Each register's latency is the sign-off helper's own: the midpoint of the
+# early and late arrival of its active edge at this corner, clock gates and
+# dividers left out. The mean counts only the top's registers outside the
+# memories, which are the registers that the top's sign-off counts.
+if {[info commands ::clock_arrival::latencies] eq ""} {
+  error "the port delay helper has no latency measure"
+}
+set memories [lmap cell [get_lib_cells */*] {
+  if {![get_property $cell is_memory]} continue
+  get_name $cell
+}]
+set means {}
+set counts {}
+set inside {}
+dict for {clock pins} [::clock_arrival::latencies $memories] {
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $pins {
+    if {[dict size $corners] != 1} {
+      error "$clock has [dict size $corners] corners at [get_full_name $pin], one expected"
+    }
+    if {[lindex [split [get_full_name $pin] /] 0] in $parts} {
+      dict incr inside $clock
+      continue
+    }
+    set sum [expr {$sum + [lindex $corners 1]}]
+    incr count
+  }
+  dict set counts $clock $count
+  if {$count} {
+    dict set means $clock [sta::time_sta_ui [expr {$sum / $count}]]
+  }
+}
+foreach clock [lsort [dict keys $counts]] {
+  set mean [expr {[dict exists $means $clock] ? [format %.3f [dict get $means $clock]] : "none"}]
+  puts [format "mean arrival of %s %s ps over %d top registers" $clock $mean [dict get $counts $clock]]
+}
+
+# Port delays
+# A clock that reaches registers only inside the partitions has no mean at
+# the top, where the helper gives its port delays from the clock edge. Such
+# a delay is set from the clock edge here as well.
+set rewritten 0
+set from_edge 0
+foreach {command words} $port_delays {
+  set clock ""
+  set reference ""
+  set flags {}
+  set positional {}
+  for {set i 0} {$i < [llength $words]} {incr i} {
+    set word [lindex $words $i]
+    switch -exact -- $word {
+      -clock         { set clock [lindex $words [incr i]] }
+      -reference_pin { set reference [lindex $words [incr i]] }
+      -max - -min - -rise - -fall - -add_delay { lappend flags $word }
+      default {
+        if {[string match -* $word] && ![string is double -strict $word]} {
+          error "unparsed $command option $word"
+        }
+        lappend positional $word
+      }
+    }
+  }
+  lassign $positional value ports
+  if {[llength $positional] != 2 || ![string is double -strict $value]} {
+    error "unparsed $command with [llength $positional] arguments besides its options"
+  }
+  if {$reference ne ""} {
+    if {$clock eq ""} {
+      error "$command has a reference pin without a clock"
+    }
+    set clock [get_name [get_clocks $clock]]
+    set pin [get_full_name [sta::get_port_pin_error reference_pin $reference]]
+    if {[dict exists $means $clock]} {
+      set shift [dict get $means $clock]
+    } elseif {[dict exists $inside $clock] && [lindex [split $pin /] 0] in $parts} {
+      set shift 0.0
+      incr from_edge
+    } else {
+      error "$command counts from $pin, but $clock clocks no register at the top"
+    }
+    set value [expr {$command eq "set_input_delay" ? $value + $shift : $value - $shift}]
+    incr rewritten
+  }
+  if {$clock ne ""} {
+    lappend flags -clock $clock
+  }
+  $command {*}$flags $value $ports
+}
+puts "$rewritten port delays rewritten from a reference pin, $from_edge of them to the clock edge"
+if {$mode eq "func" && $rewritten == 0} {
+  error "no port delay of func had a reference pin to rewrite"
+}
 set_cmd_units -time ns -capacitance fF
 
 # Annotation
