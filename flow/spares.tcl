@@ -116,9 +116,18 @@ proc insert_spares {} {
     }
     set cx [expr {$sx / [llength $members]}]
     set cy [expr {$sy / [llength $members]}]
+    # A lockup latch runs on a partition's clock, so a cluster anchored on
+    # one hung its spare flops on that partition's branch, where the level
+    # balance cannot shorten them (run 23: 21.5 ps after partition 1's
+    # registers on test_clk1). Flops anchor first; a bin of latches alone
+    # keeps its latch.
+    set candidates [lmap inst $members {expr {[regexp {^(DHL|DLL)} [[$inst getMaster] getName]] ? [continue] : $inst}}]
+    if {[llength $candidates] == 0} {
+      set candidates $members
+    }
     set anchor ""
     set best 0
-    foreach inst $members {
+    foreach inst $candidates {
       lassign [spare_centre $inst] x y
       set distance [expr {hypot($x - $cx, $y - $cy)}]
       if {$anchor eq "" || $distance < $best} {
