@@ -61,6 +61,21 @@ proc spare_registers {block} {
   return $registers
 }
 
+# The instance of a list nearest to a point
+proc spare_nearest {insts x0 y0} {
+  set found ""
+  set best 0
+  foreach inst $insts {
+    lassign [spare_centre $inst] x y
+    set distance [expr {hypot($x - $x0, $y - $y0)}]
+    if {$found eq "" || $distance < $best} {
+      set found $inst
+      set best $distance
+    }
+  }
+  return $found
+}
+
 proc spare_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -94,7 +109,11 @@ proc insert_spares {} {
 
   # Bins of registers
   set bins [dict create]
+  set all_flops {}
   foreach inst [spare_registers $block] {
+    if {![regexp {^(DHL|DLL)} [[$inst getMaster] getName]]} {
+      lappend all_flops $inst
+    }
     lassign [spare_centre $inst] x y
     set key [list [expr {($x - [$core xMin]) / $pitch}] [expr {($y - [$core yMin]) / $pitch}]]
     dict lappend bins $key $inst
@@ -120,23 +139,19 @@ proc insert_spares {} {
     # one hung its spare flops on that partition's branch, where the level
     # balance cannot shorten them (run 23: 21.5 ps after partition 1's
     # registers on test_clk1). Flops anchor first; a bin of latches alone
-    # keeps its latch.
+    # stands at its nearest latch and takes the clock of the level's flop
+    # nearest to that.
     set candidates [lmap inst $members {expr {[regexp {^(DHL|DLL)} [[$inst getMaster] getName]] ? [continue] : $inst}}]
     if {[llength $candidates] == 0} {
       set candidates $members
     }
-    set anchor ""
-    set best 0
-    foreach inst $candidates {
-      lassign [spare_centre $inst] x y
-      set distance [expr {hypot($x - $cx, $y - $cy)}]
-      if {$anchor eq "" || $distance < $best} {
-        set anchor $inst
-        set best $distance
-      }
-    }
+    set anchor [spare_nearest $candidates $cx $cy]
     lassign [spare_centre $anchor] ax ay
-    set clock [spare_clock_net $anchor]
+    set clock_anchor $anchor
+    if {[regexp {^(DHL|DLL)} [[$anchor getMaster] getName]]} {
+      set clock_anchor [spare_nearest $all_flops $ax $ay]
+    }
+    set clock [spare_clock_net $clock_anchor]
     if {$clock eq "NULL"} {
       error "spares: anchor [$anchor getName] has no clock net"
     }
@@ -171,9 +186,9 @@ proc insert_spares {} {
         }
       }
     }
-    puts [format "spare cluster %s: %d cells at (%.2f, %.2f) um, anchored on %s, %d registers in its bin, clock %s" \
+    puts [format "spare cluster %s: %d cells at (%.2f, %.2f) um, anchored on %s, %d registers in its bin, clock %s of %s" \
       $name [llength $insts] [expr {double($ax) / $units}] [expr {double($ay) / $units}] \
-      [$anchor getName] [llength $members] [$clock getName]]
+      [$anchor getName] [llength $members] [$clock getName] [$clock_anchor getName]]
     incr cluster
   }
   puts "spares: $cluster clusters, $cells cells, pitch $config(spare_pitch) um"
