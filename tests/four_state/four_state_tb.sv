@@ -153,7 +153,10 @@ module four_state_tb;
 
     $display("FIGURE four_state_core_edges %0d", core_checks);
     $display("FIGURE four_state_fabric_edges %0d", fabric_checks);
-    if (core_checks < 3 * IDLE_CYCLES || fabric_checks < 2 * IDLE_CYCLES) begin
+    // The idle waits are core cycles, so the fabric edges in them follow
+    // the ratio of the periods
+    if (core_checks < 3 * IDLE_CYCLES ||
+        fabric_checks < int'(3.0 * IDLE_CYCLES * CORE_PERIOD / FABRIC_PERIOD)) begin
       fail("too few edges checked");
     end
     if (errors == 0) begin
