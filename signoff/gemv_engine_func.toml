@@ -13,7 +13,7 @@ part_report = "build/signoff/gemv_part/report.json"
 # which bounds their share.
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 

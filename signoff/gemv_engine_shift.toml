@@ -13,7 +13,7 @@ part_report = "build/signoff/gemv_part-shift/report.json"
 # which flow/bench_chains.py writes from the chain files of both levels.
 [power]
 mode     = "shift"
-workload = "test=scan,pattern=alternate,chains=scan_chains_bench.txt"
+workload = "test=scan,pattern=alternate,chains=scan_chains_bench.txt,period_ns=1.0"
 from_ns  = "shift_load_start_ns"
 to_ns    = "shift_load_end_ns"
 

@@ -7,7 +7,7 @@
 # cycles (one pair written, the other read), so each counts as accessed.
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 

@@ -10,7 +10,7 @@ name = "gemv_part-shift"
 # which flow/bench_chains.py writes from the partition's chain file.
 [power]
 mode     = "shift"
-workload = "+test=scan +pattern=alternate +chains=build/gemv_part/scan_chains_bench.txt"
+workload = "+test=scan +pattern=alternate +chains=build/gemv_part/scan_chains_bench.txt +period_ns=1.0"
 from_ns  = "shift_load_start_ns"
 to_ns    = "shift_load_end_ns"
 
