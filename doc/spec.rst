@@ -709,7 +709,9 @@ against the core area.
   and it holds 22,543 placed cells, spares included, a final utilization
   of 59.6% by the detailed placer's report (run 18, release 1.2; 21,938
   cells in release 1.1, run 16; 26,115 cells and 60.7% in release 1.0, run
-  12). The 84 um macros leave 16 um of the height for rows and halos.
+  12). The 84 um macros leave 16 um of the height for rows and halos. The
+  1 GHz grade keeps release 2.0's core of 166.644 x 100.170 um, which its
+  netlist fills to 54.19% at the start (run 23; section 4.3).
 * The south strip is set by the keep-out, not by cell area. 30 um of keep-out
   with about 9 um on each side for the port and output registers gives 48 um,
   which also holds the 42 um index SRAM.
@@ -854,9 +856,11 @@ power of that macro type in that load, rounded up with 0.02 mW to spare in the
 functional load and 0.01 mW in the shift load, so that no macro counts less
 than its power above. The table gives the Liberty power of the runs that set
 the figures at 900 MHz (run 07) and the figures added at 1 GHz, where the
-functional workload runs 1.111 times as many accesses a second, so that the
-smallest Liberty power of a bank is 2.892 mW and that of a vector buffer or
-the index 2.831 mW.
+functional workload runs 1.111 times as many accesses a second. The added
+figures were set from run 07's powers scaled by 1.111 (2.892 mW for a bank,
+2.831 mW for a vector buffer or the index); run 23 measured 2.880 to
+2.941 mW a bank and 2.819 to 2.827 mW for the vector buffers and the index,
+so every macro counts 3.899 mW or more.
 
 =================  ========  ======================  ===========
 Macro              Load      Liberty power (mW)      Added (mW)

@@ -55,6 +55,9 @@ Run   Level        Stage reached         WNS (ps)   TNS (ps)  Hold (ps)   Overfl
 21    gemv_engine  timing, trial builds  +43.7      0         +7.8        none       0         115,643      ``21_level_balance.rst``
 22    gemv_part    release 2.0           +49.7      0         +7.7        none       0         16,982       ``22_release_2_0.rst``
 22    gemv_engine  release 2.0           +64.1      0         +4.7        none       0         115,643      ``22_release_2_0.rst``
+23    both         1 GHz, 2.0 timed      -62.0      n/a       n/a         n/a        n/a       n/a          ``23_release_3_0.rst``
+23    gemv_part    release 3.0, 1 GHz    +43.4      0         +7.3        none       0         16,982       ``23_release_3_0.rst``
+23    gemv_engine  release 3.0, 1 GHz    +32.3      0         +7.1        none       0         115,643      ``23_release_3_0.rst``
 ====  ===========  ====================  =========  ========  ==========  =========  ========  ===========  ================================
 
 Runs 02 and 03 report the layout tool's own timing; run 04 is the sign-off
@@ -62,7 +65,8 @@ command's. From run 10 on, DRC counts the markers of the sign-off command's
 drc check (M4.S.2 and M9.W.5 in runs 10 and 11). Run 15's row gives the
 layout tool's own timing of its third trial, the worst over both levels.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
-level (run 22), which the sign-off command compares against. Run 17's
+level (run 23), which the sign-off command compares against. Run 23's first
+row is release 2.0's routed levels timed at 1.000 ns, the worst of both. Run 17's
 figures were read off its reports before the machine that ran it was
 replaced; its logs were not kept.
 
@@ -75,5 +79,6 @@ lies in the layout flow, the grid, the sign-off configuration, the testbench
 or an own script. Release 1.3 (run 19) changes the RTL for review findings
 F1 and F2 alone, and release 2.0 (run 22) for the stream checks of F3 and
 F4 alone, each shown failing by the testbench first, and the freeze stands
-again from release 2.0's commit. The landing checks measure coverage from the
+again from release 2.0's commit. Release 3.0 (run 23), the 1 GHz grade,
+changed no RTL. The landing checks measure coverage from the
 freeze on.

@@ -20,9 +20,9 @@ to_ns    = "workload_end_ns"
 # Each memory must count 3.89 mW at 1 GHz (3.5 mW at 900 MHz, at the same
 # energy per access), and the command adds macro_mw to its own Liberty
 # power, which was 2.548 to 2.555 mW for the vector buffers and 2.548 mW for
-# the index in this workload at 900 MHz (run 07), 2.831 mW at least at
-# 1 GHz. 1.08 mW brings each to 3.89 mW or a little more, with 0.02 mW kept
-# for the spread between runs.
+# the index in this workload at 900 MHz (run 07), 2.831 mW scaled to 1 GHz
+# and 2.819 to 2.827 mW as run 23 measured, so 1.08 mW brings each to
+# 3.899 mW or a little more.
 [power.macro_mw]
 fakeram_256x128 = 1.08
 fakeram7_256x32 = 1.08

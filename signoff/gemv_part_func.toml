@@ -14,7 +14,7 @@ to_ns    = "workload_end_ns"
 # Each bank must count 3.89 mW at 1 GHz (3.5 mW at 900 MHz, at the same
 # energy per access), and the command adds macro_mw to the bank's own
 # Liberty power. That power was 2.603 to 2.662 mW a bank in this workload at
-# 900 MHz (run 07), 2.892 mW at least at 1 GHz, so 1.02 mW brings every bank
-# to 3.89 mW or a little more, with 0.02 mW kept for the workload's spread.
+# 900 MHz (run 07), 2.892 mW scaled to 1 GHz and 2.880 to 2.941 mW as run 23
+# measured, so 1.02 mW brings every bank to 3.90 mW or a little more.
 [power.macro_mw]
 fakeram_256x128 = 1.02
