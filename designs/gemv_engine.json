@@ -64,9 +64,9 @@
       "+test=sparse +period_ns=1.0",
       "+test=lanes +period_ns=1.0",
       "+test=short_vector +period_ns=1.0",
-      "+test=stalls +period_ns=1.0",
+      "+test=stalls,result_rate +period_ns=1.0",
       "+test=core_reset,fabric_reset +period_ns=1.0",
-      "+test=index_busy,bist +period_ns=1.0",
+      "+test=index_busy,bist,bist_back_to_back +period_ns=1.0",
       "+test=prefetch +period_ns=1.0",
       "+test=tile_count +period_ns=1.0",
       "+test=vector_length +period_ns=1.0",

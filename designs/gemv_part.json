@@ -13,8 +13,8 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload +period_ns=1.0", "+test=sparse +period_ns=1.0", "+test=lanes +period_ns=1.0", "+test=short_vector +period_ns=1.0", "+test=stalls +period_ns=1.0",
-                  "+test=core_reset +period_ns=1.0", "+test=fabric_reset +period_ns=1.0", "+test=index_busy +period_ns=1.0", "+test=bist +period_ns=1.0", "+test=prefetch +period_ns=1.0",
+    "plusargs": ["+test=workload +period_ns=1.0", "+test=sparse +period_ns=1.0", "+test=lanes +period_ns=1.0", "+test=short_vector +period_ns=1.0", "+test=stalls,result_rate +period_ns=1.0",
+                  "+test=core_reset +period_ns=1.0", "+test=fabric_reset +period_ns=1.0", "+test=index_busy +period_ns=1.0", "+test=bist,bist_back_to_back +period_ns=1.0", "+test=prefetch +period_ns=1.0",
                   "+test=scan +chains=build/gemv_part/scan_chains_bench.txt +period_ns=1.0"]
   },
   "spec": "doc/spec.rst",

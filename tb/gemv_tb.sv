@@ -317,6 +317,46 @@ module gemv_tb;
   );
 
   // ==========================================================================
+  // Late half in-use flags, for RTL runs by hand
+  // ==========================================================================
+  // With LATE_IN_USE defined, +late_in_use hands the host interface the
+  // engine's half in-use flags one core cycle later than its own register
+  // does, which shows how much margin the fabric side keeps on them. The
+  // chain samples the same terms as that register at the same edge. It
+  // stays out of the default build, because a gate-level bench cannot reach
+  // inside the netlist.
+`ifdef LATE_IN_USE
+  logic [1:0] in_use_sampled;
+  logic [1:0] in_use_late;
+
+  always @(posedge core_clk) begin
+    in_use_sampled <= dut.half_ready | {2{dut.bist_hold}};
+    in_use_late    <= in_use_sampled;
+  end
+
+  // The force is repeated at each change of the chain. Some simulators
+  // apply a forced value only when the register's own block runs, which
+  // the fabric side would see one core cycle later still.
+  initial begin
+    if ($test$plusargs("late_in_use")) begin
+      $display("late_in_use: half in-use flags reach the host interface one core cycle late");
+      force dut.half_blocked = in_use_late;
+      forever begin
+        @(in_use_late);
+        force dut.half_blocked = in_use_late;
+      end
+    end
+  end
+`else
+  initial begin
+    if ($test$plusargs("late_in_use")) begin
+      $display("BENCH FAIL +late_in_use needs a build with LATE_IN_USE defined");
+      $finish;
+    end
+  end
+`endif
+
+  // ==========================================================================
   // Reporting
   // ==========================================================================
   int errors;
@@ -680,6 +720,28 @@ module gemv_tb;
       end
       if (ahb_hready) begin
         commit_data_phase = ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == COMMIT;
+      end
+    end
+  end
+
+  // Last BIST_CTRL write answered, with its place in the core clock period
+  // and the address phase sampled at the edge of its answer
+  real         bist_answer_phase;
+  bit          bist_answer_followed;
+  logic [11:0] bist_answer_next_address;
+  bit          bist_data_phase;
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      bist_data_phase = 0;
+    end else begin
+      if (bist_data_phase && ahb_hreadyout) begin
+        bist_answer_phase        = ($realtime - last_core_edge) / core_period;
+        bist_answer_followed     = ahb_hsel && ahb_htrans[1];
+        bist_answer_next_address = ahb_haddr;
+      end
+      if (ahb_hready) begin
+        bist_data_phase = ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == BIST_CTRL;
       end
     end
   end
@@ -1494,6 +1556,80 @@ module gemv_tb;
     expect_idle();
   endtask
 
+  // One strip of 256 columns, its results held at the port until every
+  // partition has them waiting, then taken with res_tready held at 1. All
+  // 128 beats must leave in 128 consecutive cycles.
+  localparam int RESULT_HOLD_CYCLES = 4000;
+
+  task automatic check_result_rate(string name, int percent);
+    gemv_vector vector;
+    gemv_strip  strip;
+    index_job   job;
+    int         beats;
+    int         cycles;
+    int         idle_cycles;
+    bit         flowing;
+    string      gaps;
+
+    result_ready_percent = 100;
+    result_stall_cycles  = RESULT_HOLD_CYCLES;
+    vector = new(256);
+    queue_vector(vector);
+    strip = new_strip(vector, 256, 1, percent);
+    job = queue_index(strip);
+    job.all_words = 1;
+    queue_results(strip);
+    queue_weights(strip);
+
+    // the strip is in and its results wait
+    while (result_stall_cycles > 0) begin
+      @(posedge core_clk);
+    end
+    if (commits_done < strips_expected || weight_queue[0].size() > 0 || weight_queue[1].size() > 0
+        || vector_queue.size() > 0 || res_tvalid !== 1'b1) begin
+      fail($sformatf("%s strip not complete after %0d cycles of result back-pressure", name, RESULT_HOLD_CYCLES));
+    end
+
+    do begin
+      @(posedge core_clk);
+    end while (res_tready !== 1'b1);
+    beats       = 0;
+    cycles      = 0;
+    idle_cycles = 0;
+    flowing     = 1;
+    gaps        = "";
+    forever begin
+      cycles++;
+      if (res_tvalid === 1'b1) begin
+        beats++;
+      end else begin
+        idle_cycles++;
+        if (flowing) begin
+          gaps = {gaps, $sformatf(" %0d", beats - 1)};
+        end
+      end
+      flowing = (res_tvalid === 1'b1);
+      if (beats == RESULT_BEATS || cycles == 4 * RESULT_BEATS || res_tready !== 1'b1) begin
+        break;
+      end
+      @(posedge core_clk);
+    end
+
+    // beats count from 0, and a gap before the first shows as -1
+    $display("result rate, %s strip: %0d beats in %0d cycles, res_tvalid low in %0d, gaps after beats%s",
+             name, beats, cycles, idle_cycles, gaps == "" ? " (none)" : gaps);
+    if (beats != RESULT_BEATS || cycles != RESULT_BEATS) begin
+      fail($sformatf("%s strip: %0d result beats took %0d cycles with res_tready held at 1, expected 128 in 128; res_tvalid low in %0d cycles, gaps after beats%s (0 to 127)",
+                     name, beats, cycles, idle_cycles, gaps));
+    end
+    expect_idle();
+  endtask
+
+  task automatic run_result_rate();
+    check_result_rate("empty", 0);
+    check_result_rate("dense", 100);
+  endtask
+
   // A core reset cuts a strip on every port, then an index write
   task automatic run_core_reset();
     gemv_vector    vectors [2];
@@ -2298,6 +2434,94 @@ module gemv_tb;
     // engine works after the run
     void'(queue_index(strip));
     expect_idle();
+  endtask
+
+  // A BIST start on an idle engine with an index word written in the
+  // address phase sampled at the edge of the start's OKAY, then HALF_STATE
+  // and a COMMIT of the same half. The cases start at a fabric edge in each
+  // fifth of the core period in turn, each fifth once for either half. At
+  // 1 GHz the fabric edges fall in only five places of the core period,
+  // 0.2 periods apart, so each fifth holds one of them. Once BIST has
+  // passed, the halves restart at 0, the commit count is unchanged, and a
+  // strip with a fresh index and vector must give the model's rows. The
+  // wrong cases fail together at the end.
+  task automatic run_bist_back_to_back();
+    localparam int CASES = 10;
+    gemv_vector    vector;
+    gemv_strip     strip;
+    ahb_request_t  requests [$];
+    ahb_response_t responses [$];
+    logic [31:0]   data [$];
+    logic [31:0]   status;
+    logic [31:0]   value;
+    logic [1:0]    commits;
+    int            half;
+    int            polls;
+    string         problem;
+    string         outcome;
+
+    for (int n = 0; n < CASES; n++) begin
+      half    = n % 2;
+      problem = "";
+      read_register(STATUS, status);
+      commits = status[9:8];
+
+      // start and index word back to back, HALF_STATE and COMMIT behind them
+      wait_core_phase(real'(n % 5) / 5.0, 0.2);
+      requests = {ahb_request(1, BIST_CTRL, 32'h1),
+                  ahb_request(1, index_address(half, $urandom_range(INDEX_WORDS - 1)), $urandom)};
+      ahb_run(requests, responses, data);
+      outcome = $sformatf("BIST_CTRL %s at core phase %0.2f, INDEX%0d word %h %s",
+                          responses[0].name(), bist_answer_phase, half, requests[1].address, responses[1].name());
+      if (responses[0] != AHB_OKAY) begin
+        note(problem, "BIST start refused");
+      end else if (!bist_answer_followed || bist_answer_next_address !== requests[1].address) begin
+        note(problem, "index write not sampled at the edge of the start's OKAY");
+      end
+      if (responses[1] != AHB_ERROR) begin
+        note(problem, "index write not refused");
+      end
+
+      requests = {ahb_request(0, HALF_STATE),
+                  ahb_request(1, COMMIT, {7'd0, 1'(half), 7'd0, 1'b1, 3'd0, 13'd256})};
+      ahb_run(requests, responses, data);
+      outcome = {outcome, $sformatf(", HALF_STATE %s %h, COMMIT %s", responses[0].name(), data[0][1:0],
+                                    responses[1].name())};
+      if (responses[0] != AHB_OKAY || data[0][1:0] !== 2'b00) begin
+        note(problem, "a half writable during BIST");
+      end
+      if (responses[1] != AHB_ERROR) begin
+        note(problem, "COMMIT not refused");
+      end
+
+      polls = 0;
+      do begin
+        wait_fabric_cycles(100);
+        read_register(BIST_STATUS, value);
+        polls++;
+      end while (!value[31] && polls < 50);
+      read_register(STATUS, status);
+      outcome = {outcome, $sformatf(", then BIST_STATUS %h, STATUS %h", value, status[9:0])};
+      if (value[31:30] !== 2'b10 || value[18:0] !== '0) begin
+        note(problem, "BIST did not pass");
+      end
+      if (status[9:0] !== {commits, 8'h01}) begin
+        note(problem, "engine not idle with halves from 0 and the commit count kept");
+      end
+      read_register(HALF_STATE, value);
+      if (value[1:0] !== 2'b11) begin
+        note(problem, $sformatf("HALF_STATE %h after BIST", value[1:0]));
+      end
+      report_case("bist back to back", $sformatf("start in fifth %0d of the core period", n % 5), outcome, problem);
+
+      next_half = 0;
+      vector = new(256);
+      queue_vector(vector);
+      strip = new_strip(vector, 256, 1, 25);
+      queue_strip(strip);
+      expect_idle();
+    end
+    fail_wrong_cases();
   endtask
 
   // Weights of the whole run arrive before x and the index, so the rings fill
@@ -3784,6 +4008,7 @@ module gemv_tb;
       "scan":         return 70_000;
       "tile_count":   return 120_000;
       "vector_length": return 40_000;
+      "bist_back_to_back": return 80_000;
       default:        return 30_000;
     endcase
   endfunction
@@ -3795,10 +4020,12 @@ module gemv_tb;
       "lanes":        run_lanes();
       "short_vector": run_short_vector();
       "stalls":       run_stalls();
+      "result_rate":  run_result_rate();
       "core_reset":   run_core_reset();
       "fabric_reset": run_fabric_reset();
       "index_busy":   run_index_busy();
       "bist":         run_bist();
+      "bist_back_to_back": run_bist_back_to_back();
       "prefetch":     run_prefetch();
       "tile_count":   run_stream_test(name);
       "vector_length": run_stream_test(name);

@@ -11,7 +11,7 @@ hook=${FOUR_STATE_HOOK:-$root/tools/hooks/sim_four_state.sh}
 # The core clock period of the grade, in ns, as the sign-off bench runs it
 period=${BENCH_PERIOD_NS:-1.0}
 # A run of several tests names them with commas, since sign-off takes twelve runs at most
-runs=(workload sparse lanes short_vector stalls core_reset,fabric_reset index_busy,bist prefetch tile_count vector_length scan)
+runs=(workload sparse lanes short_vector stalls,result_rate core_reset,fabric_reset index_busy,bist,bist_back_to_back prefetch tile_count vector_length scan)
 four_state_runs=("${runs[@]}")
 
 mkdir -p "$work"
