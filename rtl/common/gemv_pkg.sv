@@ -11,7 +11,7 @@ package gemv_pkg;
 
   // credit depths
   localparam int DESC_DEPTH  = 4;
-  localparam int RES_DEPTH   = 4;
+  localparam int RES_DEPTH   = 5;
   localparam int BEAT_CREDITS = RING_SLOTS * 8;
 
   // datapath widths

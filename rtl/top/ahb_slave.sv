@@ -84,6 +84,7 @@ module ahb_slave
   logic [1:0]  pending;
   logic [1:0]  pending_set;
   logic [1:0]  pending_next;
+  logic        bist_started;
   logic [1:0]  writable;
   logic        fifo_busy;
 
@@ -123,12 +124,16 @@ module ahb_slave
   // ==========================================================================
 
   // A commit marks its half pending until the core reports the half in use,
-  // which the core holds for at least 4 core cycles. Nothing else is kept
-  // here, so a fabric reset leaves the writable state to the core level. A
-  // commit taken by the core just before a fabric reset shows as in use
-  // before the reset ends, provided half_in_use rises within 4 core cycles
-  // of the commit leaving the FIFO.
-  assign pending_set  = (push & entry_commit) ? (2'b01 << entry_address[7]) : 2'b00;
+  // which the core holds for at least 4 core cycles. A BIST start marks both
+  // halves pending from its OKAY, since the in-use flags cross in a
+  // synchronizer of their own and can arrive after the acknowledge. Nothing
+  // else is kept here, so a fabric reset leaves the writable state to the
+  // core level. A commit taken by the core just before a fabric reset shows
+  // as in use before the reset ends, provided half_in_use rises within 4
+  // core cycles of the commit leaving the FIFO.
+  assign bist_started = (state == STATE_REQUEST) & request & acknowledge & ~response_error & request_start;
+  assign pending_set  = ((push & entry_commit) ? (2'b01 << entry_address[7]) : 2'b00)
+                      | {2{bist_started}};
   assign pending_next = (pending & ~half_in_use) | pending_set;
   assign writable     = ~(pending | pending_set) & ~half_in_use;
 
