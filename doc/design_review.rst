@@ -13,8 +13,10 @@ after release 1.2 found four more (F1 to F4). The testbench was extended to
 show F1 and F2 failing on release 1.2, and release 1.3 fixes both in metal.
 Release 2.0 adds stream checks for F3 and F4 (*GEMV Engine Interface*,
 section 11), whose design was reviewed in the same way before its RTL was
-written, which added four more cases (D1 to D4). Every finding has a fix, and
-the design in *GEMV Engine Specification* includes them all.
+written, which added four more cases (D1 to D4). Two cases in the RTL of
+release 3.0 (G1 and G2) have fixes in the RTL and testbench runs of their own.
+Every finding has a fix, and the design in *GEMV Engine Specification*
+includes them all.
 
 2 Findings
 ==========
@@ -265,6 +267,24 @@ The table lists each finding, its fix and the run or check that covers it.
      - Both outcomes stated in *GEMV Engine Interface*, sections 9 and 11.3.
      - tile_count (an extra tile sent during a fabric reset, ``CHECK`` read
        as the first access after it)
+   * - G1
+     - The result port ran at four fifths of its rate. The result credit loop
+       is 5 core cycles and a partition held 4 credits, so with every result
+       ready and ``res_tready`` at 1 a strip's 128 beats took 156 cycles.
+     - medium
+     - ``RES_DEPTH`` is 5, so each partition can send a beat every cycle and
+       the 128 beats leave in 128 consecutive cycles.
+     - result_rate
+   * - G2
+     - An index write right behind a BIST start could get OKAY. The core's
+       ``in use`` flag rises a core cycle after the start's acknowledge, and
+       the two cross in separate synchronizers, so the slave could see the
+       acknowledge before the halves were in use.
+     - medium
+     - The slave holds both halves not writable from the start's OKAY until
+       the synchronized ``in use`` flags show the run, as after a ``COMMIT``.
+     - bist_back_to_back, with the ``in use`` flag delayed by a core cycle in
+       simulation (``+late_in_use``)
 
 
 3 Covering Runs
@@ -273,31 +293,38 @@ The table lists each finding, its fix and the run or check that covers it.
 The testbench runs named above exercise the following cases, and each checks
 the results against the reference model.
 
-================  ==================================================================
-Run               Content
-================  ==================================================================
-workload          four dense strips, with the ``tile_interval`` figure and the
-                  activity for power
-sparse            10% density, token boundaries and back-to-back strips
-lanes             unequal and empty lanes, an empty partition and an empty strip
-short_vector      a vector of 1,000 elements and several strips per vector
-stalls            result back-pressure and descriptor delay
-core_reset        core reset in mid-strip on each port and during an index write,
-                  and an access in the first cycle after it
-fabric_reset      fabric reset with the acknowledge high and in mid-strip, the
-                  first access after it, and recovery by ``STATUS.commit_count``
-                  from a reset that meets two commits
-index_busy        index writes and a commit to a busy half, a commit right
-                  behind its words, and ``STATUS`` read right after a commit
-bist              BIST started in mid-strip and when idle
-prefetch          rings filled before x and the index arrive
-tile_count        extra, missing and partial tiles and disagreeing masks on each
-                  lane, and the two wait rules of the tile count check
-vector_length     short and legal vectors, clears, and the checks' outcomes at
-                  resets and BIST
-================  ==================================================================
+=================  ==================================================================
+Run                Content
+=================  ==================================================================
+workload           four dense strips, with the ``tile_interval`` figure and the
+                   activity for power
+sparse             10% density, token boundaries and back-to-back strips
+lanes              unequal and empty lanes, an empty partition and an empty strip
+short_vector       a vector of 1,000 elements and several strips per vector
+stalls             result back-pressure and descriptor delay
+core_reset         core reset in mid-strip on each port and during an index write,
+                   and an access in the first cycle after it
+fabric_reset       fabric reset with the acknowledge high and in mid-strip, the
+                   first access after it, and recovery by ``STATUS.commit_count``
+                   from a reset that meets two commits
+index_busy         index writes and a commit to a busy half, a commit right
+                   behind its words, and ``STATUS`` read right after a commit
+bist               BIST started in mid-strip and when idle
+prefetch           rings filled before x and the index arrive
+tile_count         extra, missing and partial tiles and disagreeing masks on each
+                   lane, and the two wait rules of the tile count check
+vector_length      short and legal vectors, clears, and the checks' outcomes at
+                   resets and BIST
+result_rate        the result port's rate with every result ready and ``res_tready``
+                   held at 1
+bist_back_to_back  an index write, a ``HALF_STATE`` read and a ``COMMIT`` right
+                   behind a BIST start at ten phases of the core clock; a build
+                   with ``LATE_IN_USE`` and ``+late_in_use`` delays the in-use
+                   flag by a core cycle
+=================  ==================================================================
 
 The bench runs at most twelve runs, so core_reset and fabric_reset share
-one run, as do index_busy and bist. Each test of a run starts from a fresh
+one run, as do stalls and result_rate, and index_busy, bist and
+bist_back_to_back. Each test of a run starts from a fresh
 reset of both domains. Every functional run reads ``CHECK`` at each idle
 check and at its end and fails unless it reads 0.

@@ -28,10 +28,11 @@ Signal              Frequency     Requirement
 ==================  ============  ============================================================
 
 The minimum reset pulse is 8 fabric cycles (12.8 ns) on either reset, with both
-clocks running. A reset may be asserted at any time and alone. The engine
-synchronizes both edges of each reset, so its ports change only at clock edges.
-At power-up both resets are asserted. The engine holds its resets inactive
-while ``test_mode`` is 1, and the tester need not drive them.
+clocks running. A reset may be asserted at any time, alone or overlapping the
+other in either order, and both together leave the engine as after power-up.
+The engine synchronizes both edges of each reset, so its ports change only at
+clock edges. At power-up both resets are asserted. The engine holds its resets
+inactive while ``test_mode`` is 1, and the tester need not drive them.
 
 A core reset alone cuts the strips in flight. The HBM controller, the vector
 source and the result receiver must then act as *GEMV Engine Interface*,
@@ -40,12 +41,16 @@ section 10, states. A fabric reset alone leaves the committed strips running.
 3 Port Timing
 =============
 
-Every functional top port is registered inside the engine next to its pin. The
-budgets below are the external share of the cycle, and the rest, less 35 ps of
-setup uncertainty, belongs to the engine. Hold is checked with zero external
-delay and 8 ps of uncertainty. The budgets are the same in ps at 1 GHz and at
-900 MHz, so the engine's share of a core port is 111 ps larger in the grade of
-release 2.0 (476 and 626 ps).
+Every functional input of the top is captured by registers of the engine, and
+every output comes from a register or a gate of registers. The stream
+handshakes also pass through their acceptance logic. From there ``w0_tvalid``,
+``w1_tvalid`` and ``vec_tvalid`` reach the engine's idle state, which the
+register read and the BIST start capture, and ``res_tready`` reaches the result
+merge's pop and FIFO pointers. The budgets below are the external share of the
+cycle, and the rest, less 35 ps of setup uncertainty, belongs to the engine.
+Hold is checked with zero external delay and 8 ps of uncertainty. The budgets
+are the same in ps at 1 GHz and at 900 MHz, so the engine's share of a core
+port is 111 ps larger in the grade of release 2.0 (476 and 626 ps).
 
 ====================  ============  ===========  ============  ===============
 Ports                 Clock         Input delay  Output delay  Engine's share
@@ -91,9 +96,10 @@ reset and on alternate halves after that:
 
 The weights may be sent before steps 1 to 3, because each ring holds 64 tiles.
 The next strip's index can be written into the other half during this strip. It
-takes 129 fabric cycles (206 ns). At the full bus rate it is therefore ready
-before any strip of more than 2.3% density ends. The two weight ports must be
-served independently of each other.
+takes 130 fabric cycles (208 ns), since the ``COMMIT`` takes one wait state.
+At the full bus rate it is therefore ready before any strip of more than 2.5%
+density ends (2.3% at 900 MHz). The two weight ports must be served
+independently of each other.
 
 4.3 Token
 ---------

@@ -8,8 +8,11 @@ GEMV Engine Interface
 The engine takes weights on two AXI4-Stream ports and the vector on a third,
 returns results on a valid/ready port, and is controlled over AHB-Lite. Every
 port of ``gemv_engine`` is listed below. Inputs other than clocks, resets and
-test pins are registered at the port, and outputs come from registers, so
-``tready`` and ``tvalid`` change only at core clock edges.
+test pins are captured by registers of the engine. The stream handshakes also
+pass through their acceptance logic, and ``w0_tvalid``, ``w1_tvalid`` and
+``vec_tvalid`` also reach the idle state (``STATUS.idle`` and the BIST start,
+section 8.3). Every output comes from a register or a gate of registers, so it
+changes only at edges of its clock.
 
 ===================  ===  =====  ======  ==============================================================
 Port                 Dir  Width  Clock   Description
@@ -21,21 +24,21 @@ Port                 Dir  Width  Clock   Description
 ``w0_tdata``         in   512    core    two 256-bit lanes, for partitions 0 and 1
 ``w0_tkeep``         in   64     core    lane L present when any bit of [32L+31:32L] is 1
 ``w0_tvalid``        in   1      core
-``w0_tready``        out  1      core    registered
+``w0_tready``        out  1      core
 ``w0_tlast``         in   1      core    last beat of a strip on this port
 ``w1_tdata``         in   512    core    two 256-bit lanes, for partitions 2 and 3
 ``w1_tkeep``         in   64     core    as ``w0_tkeep``
 ``w1_tvalid``        in   1      core
-``w1_tready``        out  1      core    registered
+``w1_tready``        out  1      core
 ``w1_tlast``         in   1      core    last beat of a strip on this port
 ``vec_tdata``        in   128    core    16 INT8 elements, element e in bits [8e+7:8e]
 ``vec_tvalid``       in   1      core
-``vec_tready``       out  1      core    registered
+``vec_tready``       out  1      core
 ``vec_tlast``        in   1      core    last beat of the vector
 ``res_tdata``        out  64     core    two result rows, sign-extended to 32 bits
-``res_tvalid``       out  1      core    registered
+``res_tvalid``       out  1      core
 ``res_tready``       in   1      core
-``res_tlast``        out  1      core    registered, on beat 127 of each strip
+``res_tlast``        out  1      core    on beat 127 of each strip
 ``ahb_hsel``         in   1      fabric
 ``ahb_haddr``        in   12     fabric  byte address
 ``ahb_htrans``       in   2      fabric  a transfer when bit 1 is set (NONSEQ or SEQ)
@@ -90,7 +93,7 @@ Port              Dir  Width  Description
 ================  ===  =====  ===================================================================
 
 The top holds ``DESC_DEPTH`` (4) descriptor credits and the partition holds
-``RES_DEPTH`` (4) result credits after reset. A sender spends one credit per
+``RES_DEPTH`` (5) result credits after reset. A sender spends one credit per
 transfer and regains one per credit pulse.
 
 3 Weight Stream
@@ -126,10 +129,11 @@ results.
 
 Each strip starts on the same beat in both lanes of a port. The lane with fewer
 beats is filled with empty halves until the other ends, and ``tlast`` is set on
-the last beat of the strip on that port. When neither lane of a port has a tile
-in a strip, the strip is sent on that port as one beat with both lanes empty and
-``tlast`` set. The table shows a strip in which partition 0 has two tiles and
-partition 1 has one.
+the last beat of the strip on that port. ``tlast`` may also come on a later beat
+with both lanes empty. When neither lane of a port has a tile in a strip, the
+strip is sent on that port as one beat with both lanes empty and ``tlast`` set.
+The table shows a strip in which partition 0 has two tiles and partition 1 has
+one.
 
 =======  ======================  ======================  =========
 Beat     Lane 0                  Lane 1                  ``tlast``
@@ -149,8 +153,8 @@ and ``tlast`` clear is accepted and has no effect.
 
 Each lane has a credit counter of free beats in its partition's ring. The
 counter is 512 after reset and after BIST, drops by one for each present lane
-beat, and rises by 8 for each ``wt_credit`` pulse. The registered ``tready`` of
-a port is 1 only when the core is out of reset, BIST is not running and both
+beat, and rises by 8 for each ``wt_credit`` pulse. The ``tready`` of a port
+is 1 only when the core is out of reset, BIST is not running and both
 lanes of the port hold at least one credit after the updates of the current
 cycle. An accepted beat is therefore never stalled inside the engine. An empty
 lane spends no credit, but ``tready`` still needs a credit on both lanes.
@@ -201,7 +205,9 @@ bits of the word              [4(c mod 8)+3 : 4(c mod 8)]
 bit r of the mask             block row 4p+r of the strip, tile (4p+r, c) live
 ============================  ==================================================
 
-Masks of columns at or beyond ceil(L/16) are ignored.
+Masks of columns at or beyond ceil(L/16) are ignored. A half keeps its words
+until they are written again or BIST runs, so it can be committed again on the
+same words, or after only the changed words are written.
 
 5.2 Commit and half order
 -------------------------
@@ -214,10 +220,11 @@ copied from the commit.
 
 The walkers take the halves strictly in the order 0, 1, 0, 1 from reset and
 from the end of BIST. ``STATUS.next_half`` gives the half of the next strip in
-that order that has no commit yet, which is the half the driver commits next. A
-commit to the other half is accepted and waits, and ``next_half`` does not move
-until the missing half is committed. The strips then run, and their weights and
-results follow, in half order. ``STATUS.commit_count`` counts the commits that
+that order that has no commit yet, which is the half the driver commits next.
+While BIST runs, ``next_half`` keeps its value. A commit to the other half is
+accepted and waits, and ``next_half`` does not move until the missing half is
+committed. The strips then run, and their weights and results follow, in half
+order. ``STATUS.commit_count`` counts the commits that
 have left the FIFO since core reset, modulo 4, so that the driver can tell
 after a fabric reset which of its commits were taken (section 10).
 
@@ -274,9 +281,11 @@ The slave samples an address phase when ``ahb_hsel``, ``ahb_hready`` and
 A served transfer takes one of three paths.
 
 * Fabric registers answer without wait states.
-* Posted writes to the index windows and to ``COMMIT`` get OKAY as soon as the
-  FIFO has room, and ``ahb_hreadyout`` stays low while it is full. A full rate
-  of one word per fabric cycle is possible.
+* Posted writes to the index windows get OKAY without a wait state while the
+  FIFO has room. A ``COMMIT`` takes one wait state, because its OKAY or ERROR
+  (cases 5 and 6) depends on ``ahb_hwdata``. Both wait, with
+  ``ahb_hreadyout`` low, while the FIFO is full. A full rate of one index word
+  per fabric cycle is possible.
 * Handshake registers use a four-phase request and acknowledge with the core
   clock. ``ahb_hreadyout`` stays low until the acknowledge is seen, which takes
   a few fabric cycles that depend on the clock phases. A new request starts
@@ -284,7 +293,8 @@ A served transfer takes one of three paths.
   FIFO is empty, no posted write completes in that fabric cycle and the half
   of every commit that got OKAY has been seen in use through the synchronized
   ``half_in_use``, which is later than the commit leaving the FIFO (section
-  5.2). A handshake read therefore sees every index word
+  5.2). After a BIST start that got OKAY, a request also waits until both
+  halves have been seen in use. A handshake read therefore sees every index word
   and commit that got OKAY before it as taken by the core: ``STATUS`` read
   right after a ``COMMIT`` shows the half in use, ``next_half`` moved on and
   ``idle`` at 0. While the FIFO drains, the access waits, with
@@ -348,8 +358,8 @@ Bits     Field      Meaning
 [31]     done       the last run has ended, and the fail bits are valid
 =======  =========  ================================================================
 
-A write to ``BIST_CTRL`` with bit 0 clear has no effect. A run takes about
-2,560 core cycles.
+A write to ``BIST_CTRL`` with bit 0 clear has no effect. A run takes 2,560 to
+2,570 core cycles.
 
 ``CHECK`` holds the flags of the stream checks (section 11). Both fields are
 cleared by core reset. A fabric reset and a BIST run leave them as they are.
@@ -408,6 +418,10 @@ Case  Access
 
 ``HALF_STATE`` reads 0 for both halves while the core is in reset and while
 BIST runs, and case 6 therefore covers index writes and commits at those times.
+From the OKAY of a BIST start, the slave also holds both bits at 0 until it
+sees the synchronized ``half_in_use`` show the run, as it does for the half of
+a ``COMMIT``. An index write or a ``COMMIT`` right behind the start therefore
+gets ERROR, and a ``HALF_STATE`` read right behind it reads 0.
 
 9 Requests That Meet
 ====================
@@ -493,12 +507,14 @@ running.
 
 A core reset alone aborts the work in flight. The halves, vector buffers, rings,
 credits and result sets are emptied, and the index and vector must be loaded
-again from half 0 and buffer 0. On the AHB-Lite side the FIFO is emptied, a
-posted write already answered is lost, and handshake and FIFO accesses get
-ERROR until the fabric's copy of the reset ends, at the third rising
-``fabric_clk`` edge after ``core_rst_n`` rises, or the fourth after a
-metastable first sample, counting the first edge after the rise as the first.
-An access whose address phase is sampled at the edge after that is served.
+again from half 0 and buffer 0. On the AHB-Lite side the FIFO is emptied, and
+a posted write already answered is lost. The fabric's copy of the reset
+asserts at the third rising ``fabric_clk`` edge after ``core_rst_n`` falls and
+ends at the third after it rises, in either case the fourth after a
+metastable first sample, counting the first edge after the fall or the rise
+as the first. A handshake or FIFO access whose address phase is sampled after
+the edge that asserts the copy gets ERROR (case 8), up to and including the
+edge that ends it. An access sampled at the edge after that is served.
 The peers of a cut strip must do the following.
 
 ================  ============================================================================
@@ -617,7 +633,9 @@ affected.
 While ``vector_short[n]`` is set, the loader does not start to fill buffer n,
 and ``vec_tready`` is 0 when buffer n is the next to fill. Every strip that
 sets the bit therefore used the same vector, and a clear cannot hide a later
-short vector in the same buffer.
+short vector in the same buffer. Once its strips have ended, a held buffer is
+not ready (``STATUS.buffer_ready`` is 0), so it does not keep the engine from
+idle, and the hold lasts through BIST.
 
 11.3 Outcomes
 -------------

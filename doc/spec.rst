@@ -43,7 +43,7 @@ Constant         Value  Meaning
 ``PARTS``        4      partitions
 ``RING_SLOTS``   64     tile slots in a partition's weight ring
 ``DESC_DEPTH``   4      entries of a partition's descriptor FIFO
-``RES_DEPTH``    4      entries of the top's result FIFO for each partition
+``RES_DEPTH``    5      entries of the top's result FIFO for each partition
 ``SCAN_CHAINS``  16     scan chains at each level
 ===============  =====  ==========================================================
 
@@ -198,10 +198,10 @@ The end descriptor (last set, mask 0) closes the strip. When its turn comes and
 every earlier update has retired, the 64 accumulators are copied into a result
 register set in one cycle and every accumulator is marked fresh. A row that was
 not updated in the strip copies 0. Compute then goes on with the next strip
-while the result set drains to the top in 32 beats of two rows, limited by
-``RES_DEPTH`` credits. If the result set still holds an undrained strip at the
-next strip end, the copy and further tile reads wait. A partition without a live
-tile in a strip returns 64 zero rows.
+while the result set drains to the top in 32 beats of two rows, against
+``RES_DEPTH`` credits (section 2.3.4). If the result set still holds an
+undrained strip at the next strip end, the copy and further tile reads wait. A
+partition without a live tile in a strip returns 64 zero rows.
 
 2.3 Top
 -------
@@ -222,8 +222,8 @@ left it. The halves are used strictly in the order 0, 1, 0, 1 from reset or
 from the end of BIST. A commit to the half that is not next waits until the
 other half has been walked.
 
-A strip's index takes 128 words and a commit, 129 fabric cycles or 206 ns,
-which is 186 core cycles.
+A strip's index takes 128 words and a commit with one wait state, 130 fabric
+cycles or 208 ns. That is 208 core cycles at 1 GHz and 187 at 900 MHz.
 
 2.3.2 Vector buffers
 ~~~~~~~~~~~~~~~~~~~~
@@ -263,6 +263,13 @@ pop returns a credit. The merge takes partitions 0 to 3 in turn, 32 beats each,
 so a strip leaves on ``res_`` as 128 beats in ascending row order, with
 ``res_tlast`` on beat 127.
 
+The result credit loop is 5 core cycles. The partition spends a credit and
+registers its valid, the top registers the beat and writes it into the FIFO,
+the merge pops it and registers the credit, and the partition adds the credit
+at the next edge. Five credits therefore let each partition send a beat every
+cycle, and while ``res_tready`` is held at 1 the 128 beats of a finished strip
+leave in 128 consecutive cycles.
+
 2.3.5 AHB-Lite slave and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -276,6 +283,12 @@ and core clocks:
 * the ``in use`` flag of each index half, which the core holds high for at
   least 4 core cycles (4.4 ns, more than two fabric periods) so that the fabric
   sees it.
+
+The ``in use`` flags cross in a synchronizer of their own, apart from the FIFO
+and the acknowledge. The slave therefore keeps a committed half pending, and
+both halves from the OKAY of a BIST start, until it sees the flags show the
+strip or the run. Until then index writes and commits to those halves get
+ERROR and a handshake request waits.
 
 A new request starts only after the acknowledge has been seen low. The register
 map and every response are given in *GEMV Engine Interface*, section 8.
@@ -347,11 +360,11 @@ M4       descending  read 1, write 0
 M5       any         read 0
 =======  ==========  ================
 
-The 10 operations per word take 2,560 cycles on 256 words, about 2.8 us. While
-BIST runs, every stream's ``tready`` is 0 and the index FIFO is not read. At
-the end the ring pointers, write buffers, sequencers, credits, index half flags,
-vector buffer flags and walker pointers are cleared, and the result of each
-macro is reported.
+The 10 operations per word take 2,560 cycles on 256 words, 2.56 us at 1 GHz.
+While BIST runs, every stream's ``tready`` is 0 and the index FIFO is not read.
+At the end the ring pointers, write buffers, sequencers, credits, index half
+flags, vector buffer flags and walker pointers are cleared, and the result of
+each macro is reported.
 
 4 Clocks
 ========
@@ -575,7 +588,8 @@ outputs inactive while ``test_mode`` is 1.
 
 While a domain's synchronized reset is asserted, none of its ports accepts a
 transfer. ``w0_tready``, ``w1_tready``, ``vec_tready`` and ``res_tvalid`` are 0,
-and the AHB-Lite slave drives ``hreadyout`` at 1 and answers nothing. Each reset may be asserted alone, with the following
+and the AHB-Lite slave drives ``hreadyout`` at 1 and answers nothing. Each
+reset may be asserted alone or together with the other, with the following
 effect.
 
 ============  ==========================================================================
@@ -594,6 +608,8 @@ fabric alone  Resets the slave and empties the index FIFO, so an uncommitted ind
               drops its acknowledge. The commit count of ``STATUS`` is kept, so the
               driver can tell the commits that were taken from those that were
               lost.
+both          The effects of both rows, in either order, whether the resets are
+              asserted together or overlap. The engine is left as after power-up.
 ============  ==========================================================================
 
 What the sender and receiver of a cut strip must do is given in *GEMV Engine
@@ -903,10 +919,10 @@ reader. The sparse run prints ``sparse_tile_interval`` for the record.
 
 Sparse strips meet two other limits. The result port needs 128 cycles per
 strip, which bounds the strip rate below 16 tiles per partition and strip
-(1.6%). Loading the next index takes 186 core cycles at 900 MHz, which bounds
+(1.6%). Loading the next index takes 187 core cycles at 900 MHz, which bounds
 it below about 23 tiles (2.3%) when the driver writes at the full fabric rate.
 The fabric clock stays at 625 MHz in the 1 GHz grade, so the same load takes
-about 207 core cycles there, and the bound is about 26 tiles (2.5%). A strip
+208 core cycles there, and the bound is about 26 tiles (2.5%). A strip
 of 10% density has about 102 tiles per partition, or 819 cycles, and is limited
 by neither.
 
