@@ -32,7 +32,7 @@ TOP_SDC      ?= constraints/$(TOP).sdc
 SDC_COMMON   := $(wildcard constraints/common.sdc constraints/macros.sdc constraints/macro_timing.tcl)
 
 FLOW_COMMON  := flow/setup.tcl flow/stage.sh
-PLACE_COMMON := $(FLOW_COMMON) flow/place_settings.tcl flow/control_nets.tcl flow/spares.tcl
+PLACE_COMMON := $(FLOW_COMMON) flow/place_settings.tcl flow/control_nets.tcl flow/spares.tcl flow/gates_at_registers.tcl
 SCAN_COMMON  := flow/scan_chains.tcl flow/scan_trace.tcl flow/scan_restitch.tcl
 ROUTE_COMMON := $(PLACE_COMMON) $(REPAIR_HOOK) flow/report_stage.tcl flow/test_modes.tcl flow/balance_trees.tcl flow/balance_partitions.tcl flow/mend_hold.tcl flow/edge_margins.tcl flow/useful_skew.tcl
 MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef

@@ -111,6 +111,10 @@ set config(level_most)        4
 # the estimates.
 set config(level_top_goal)    5
 
+# The weight port registers' clock gates, whose enables come from the
+# ports, one group for each port
+set config(gates_at_registers) {u_ingress_w0.g_port*.u_gate/u_icg u_ingress_w1.g_port*.u_gate/u_icg}
+
 # Useful skew, {name pattern target_ps most_cells}
 # The register read's response registers capture the engine's idle state,
 # in which a weight beat accepted in the same cycle counts, so w1_tvalid

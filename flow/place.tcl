@@ -9,6 +9,9 @@ source [file join [file dirname [info script]] place_settings.tcl]
 # Placement
 global_placement -timing_driven -incremental -density $config(place_density)
 
+# Clock gates where the tree will put them
+source [file join [file dirname [info script]] gates_at_registers.tcl]
+
 # Spare clusters, once the chains are stitched and the registers placed
 source [file join [file dirname [info script]] spares.tcl]
 insert_spares
