@@ -58,6 +58,9 @@ Run   Level        Stage reached         WNS (ps)   TNS (ps)  Hold (ps)   Overfl
 23    both         1 GHz, 2.0 timed      -62.0      n/a       n/a         n/a        n/a       n/a          ``23_release_3_0.rst``
 23    gemv_part    release 3.0, 1 GHz    +43.4      0         +7.3        none       0         16,982       ``23_release_3_0.rst``
 23    gemv_engine  release 3.0, 1 GHz    +32.3      0         +7.1        none       0         115,643      ``23_release_3_0.rst``
+24    gemv_engine  trial builds, flow    -35.8      n/a       n/a         none       0         115,643      ``24_release_3_1.rst``
+24    gemv_part    release 3.1, 1 GHz    +40.4      0         +7.2        none       0         16,982       ``24_release_3_1.rst``
+24    gemv_engine  release 3.1, 1 GHz    +13.2      0         +5.9        none       0         115,643      ``24_release_3_1.rst``
 ====  ===========  ====================  =========  ========  ==========  =========  ========  ===========  ================================
 
 Runs 02 and 03 report the layout tool's own timing; run 04 is the sign-off
@@ -80,5 +83,6 @@ or an own script. Release 1.3 (run 19) changes the RTL for review findings
 F1 and F2 alone, and release 2.0 (run 22) for the stream checks of F3 and
 F4 alone, each shown failing by the testbench first, and the freeze stands
 again from release 2.0's commit. Release 3.0 (run 23), the 1 GHz grade,
-changed no RTL. The landing checks measure coverage from the
+changed no RTL. Release 3.1 (run 24) changes it for review findings G1
+and G2 alone, each shown failing by the testbench first. The landing checks measure coverage from the
 freeze on.

@@ -19,20 +19,20 @@ gemv_engine,setup_slack_ns,0.032289
 gemv_engine,synth_cells,19069
 gemv_engine,timed_endpoints,48651
 gemv_engine,wire_length_um,467154
-gemv_part,bench_prefetch_tile_interval,8.091
-gemv_part,bench_sparse_tile_interval,8.886
-gemv_part,bench_tile_interval,8.055
-gemv_part,bench_workload_end_ns,33280
+gemv_part,bench_prefetch_tile_interval,8.078
+gemv_part,bench_sparse_tile_interval,8.873
+gemv_part,bench_tile_interval,8.05
+gemv_part,bench_workload_end_ns,33262
 gemv_part,bench_workload_start_ns,286
-gemv_part,cell_area_um2,4300.11
+gemv_part,cell_area_um2,4264.04
 gemv_part,core_area_um2,16692.7
 gemv_part,die_area_um2,16982.1
 gemv_part,excepted_endpoints,0
 gemv_part,exceptions,2
-gemv_part,hold_slack_ns,0.007256
+gemv_part,hold_slack_ns,0.00717
 gemv_part,period_ns,1
-gemv_part,power_mw,26.8816
-gemv_part,setup_slack_ns,0.043422
-gemv_part,synth_cells,19725
+gemv_part,power_mw,26.863
+gemv_part,setup_slack_ns,0.040363
+gemv_part,synth_cells,19759
 gemv_part,timed_endpoints,45283
-gemv_part,wire_length_um,216012
+gemv_part,wire_length_um,216734
