@@ -137,11 +137,11 @@ Release run
 ``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of ``5db778f``
 with the locked limits beside it and the Makefile's default of 4 threads.
 It built both levels to GDS with their views (DEF files equal to build
-4's). When this record landed, 3 h 59 min in, the partition had signed
-off, the top had passed every check but faults and record, whose bench
-runs with the deliberate faults were still running, and the run's own
-flat-timing step had not started. The steps' lines then read::
+4's). Both levels signed off. When this record landed, 4 h 16 min in,
+the run's last step, flat timing, was still running, and every other step
+had passed::
 
+    gemv_engine          pass    9318 s  SIGNOFF PASS gemv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, record
     gemv_part            pass    4589 s  SIGNOFF PASS gemv_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     gemv_part_shift      pass    2140 s  SIGNOFF PARTIAL gemv_part-shift (not signed off): 2 passed; not run: lock, design, ...
     gemv_engine_shift    pass    1677 s  SIGNOFF PARTIAL gemv_engine-shift (not signed off): 2 passed; not run: lock, design, ...
@@ -155,19 +155,17 @@ flat-timing step had not started. The steps' lines then read::
     instance_count       pass       1 s  INSTANCES 128151 (cells and memories, flattened, without taps and fill)
     spares               pass       8 s  SPARES PASS: gemv_part and gemv_engine
 
-and the top's checks, each PASS: lock, placement, size, structure,
-design, grid, equiv, crossings, lvs, parasitics, electrical, slack,
-corners, rtl, coverage, bench, power, macros, routing, gatesim (24 of 24),
-ir, clocks, constrained, sdc, exceptions, mutants, drc, levels and goals
-(3 of 3), 29 in all; frozen, rebuilt and antenna do not apply.
+The top's 30 checks passed, faults (8 of 8 deliberate faults caught) and
+gatesim (24 of 24) among them. The top's figures::
+
+    figures: bench_workload_start_ns=286 bench_workload_end_ns=33262 bench_tile_interval=8.05 bench_sparse_tile_interval=8.873 bench_prefetch_tile_interval=8.078 bench_shift_load_start_ns=1310 bench_shift_load_end_ns=3310 synth_cells=19374 die_area_um2=1.1564e+05 core_area_um2=1.1343e+05 cell_area_um2=5096 wire_length_um=4.7068e+05 power_mw=135.99 period_ns=1 setup_slack_ns=0.01322 hold_slack_ns=0.005912 timed_endpoints=50273 exceptions=14 excepted_endpoints=513 max_delays_ns=11
 
 The partition's run took 76 minutes against release 3.0's 28 and the
 top's longer in proportion; ``make ci`` ran beside it for its first 44
 minutes, and the drc check's windows took most of the time.
 
-The run wrote the partition's rows of ``runs/signoff.csv``; the top's
-rows stay release 3.0's until its run writes them. The partition's goals check passed 2 of 2 items and the top's 3 of 3
-(the locked goals, the die area at the partition and the tile
+The run wrote both levels' rows of ``runs/signoff.csv``. The partition's
+goals check passed 2 of 2 items and the top's 3 of 3 (the locked goals, the die area at the partition and the tile
 interval and die area at the top, and the configurations' period of at
 most 1.0 ns at each level). The partition's figures::
 
@@ -229,11 +227,10 @@ Level        Load   Power 3.0 (mW)  Power 3.1 (mW)  IR 3.0          IR 3.1
 ===========  =====  ==============  ==============  ==============  ==============
 gemv_part    func   26.88           26.86           0.132%, 0.137%  0.161%, 0.166%
 gemv_part    shift  5.27            5.20            0.025%, 0.026%  0.030%, 0.033%
-gemv_engine  func   136.02          not yet read    1.254%, 1.244%  1.253%, 1.243%
+gemv_engine  func   136.02          135.99          1.254%, 1.244%  1.253%, 1.243%
 gemv_engine  shift  6.82            7.11            0.124%, 0.123%  0.135%, 0.134%
 ===========  =====  ==============  ==============  ==============  ==============
 
-The top's functional power goes into its report at the end of its run.
 The partition's drop grew by about 0.03 points at the same power; where
 in the grid was not traced.
 
